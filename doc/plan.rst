@@ -1,0 +1,388 @@
+Chiusi-LDPC specification
+=========================
+
+Chiusi-LDPC is a window decoder for a terminated spatially coupled LDPC code.
+It sits in a short-reach optical DSP, which holds 72 copies fed frame by frame
+by a frame distributor in this block's notch. The block is one flat level,
+``chiusi_ldpc``, on ASAP7 at 1.0625 GHz (941.176 ps), planned at about 50,000
+placed cells and six SRAM macros. This document is the specification. The
+ports and handshakes are in the interface specification, and the Python
+reference model follows this document bit for bit.
+
+Code
+----
+
+A frame has 40 positions (0 to 39). A position holds eight variable blocks
+(j = 0 to 7) of Z = 16 bits, so a frame carries 5,120 coded bits. There are
+42 check rows (0 to 41) of 16 checks each. Row r connects to block j of
+position p = r - c for c = 0, 1, 2, where p lies in 0 to 39, through a
+circulant with shift S[c][j]: check i of row r reads bit (i + S[c][j]) mod 16
+of that block. Inside the frame a row has 24 edges; rows 0 and 41 have 8 and
+rows 1 and 40 have 16. Every variable bit has three checks, and the rate is
+278/320.
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+c      j=0 1   2   3   4   5   6   7
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+0      6   2   12  13  2   3   15  5
+1      3   14  1   5   13  10  15  15
+2      9   12  4   4   1   3   0   1
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+
+The lifted graph has no 4-cycle. Two checks of rows r and r + 1 meet two
+blocks of the same position only if two differences S[c][j] - S[c'][j] agree
+over j, and blocks of positions p and p + 1 only if some
+S[1][j] - S[2][j] equals some S[0][j'] - S[1][j'] (mod 16). The table was drawn
+at random until the three difference columns were each distinct and the
+(1, 2) and (0, 1) columns were disjoint, and the model checks this on every
+run.
+
+An edge is named by its edge index e = 8c + j (0 to 23), the same in every
+layer of the row whichever order the layer reads it in.
+
+Arithmetic
+----------
+
+=====================  ==========================================================
+value                  format
+=====================  ==========================================================
+channel LLR            5-bit two's complement, -16 to 15; positive means bit 0
+posterior P            7-bit two's complement, saturated to -63 to +63 (symmetric)
+check message R        sign and 4-bit magnitude, magnitude 0 to 15 (-0 is 0)
+extrinsic Q = P - R    8-bit two's complement, exact (-78 to 78)
+=====================  ==========================================================
+
+A position enters with P equal to its LLRs and every R equal to zero. A layer
+is one pass over one row, and for each check it computes:
+
+* Q_e = P_e - R_e for every edge e of the check;
+* the magnitude function f(Q) = min(max(abs(Q) - 1, 0), 15);
+* m1 and m2, the smallest and second smallest of f(Q_e) over the check's
+  edges, and x, the edge index of an edge that gives m1;
+* the parity s, the exclusive OR of the signs of all Q_e (the sign of Q is 1
+  when Q < 0);
+* the new message of edge e, with magnitude m2 if e = x and m1 otherwise, and
+  sign s XOR sign(Q_e);
+* the new posterior P_e = sat63(Q_e + R_e(new)).
+
+Because f does not decrease, the smallest f over the other edges equals f of
+the smallest abs(Q) over them, so this is offset min-sum with an offset of one
+LSB. When two edges tie for the minimum, m1 = m2 and the choice of x changes no
+message. The hard decision of a bit is 1 when its posterior is negative.
+
+Each check keeps its messages compressed as m1 and m2 (4 bits each), x
+(5 bits) and one new sign per edge, 37 bits a check and 592 bits a row.
+
+Schedule
+--------
+
+Window and anchor
+~~~~~~~~~~~~~~~~~
+
+The anchor A is the oldest position that has not retired. Its rows are A,
+A + 1 and A + 2, and its syndrome is that of those 48 checks on the current
+hard decisions. The decoder sweeps a window of rows back and forth over the
+frame. Every two consecutive layers are adjacent rows, so they share two
+positions (or one at the frame's edges), and the register file holds exactly
+those.
+
+Sweeps
+~~~~~~
+
+A frame starts with A = 0 and a forward sweep over rows 0 to 3. Then the
+sweeps alternate.
+
+* A forward sweep ends at its top row T. The backward sweep that follows
+  starts at T + 1, or at 40 when T is 41, and ends at the anchor as it stands
+  after the forward sweep's decision.
+* A backward sweep ends at the anchor A_b. The forward sweep that follows
+  starts at A_b + 1 and ends at min(A + 3, 41), with A the anchor after the
+  backward sweep's decision.
+
+Each sweep ends with one decision, taken on the anchor from the hard
+decisions as they stand after the sweep's last write-back.
+
+* The anchor passes when all of its 48 checks are satisfied.
+* It retires when it passes and early exit is enabled, or when its count of
+  extra passes has reached the cap. Otherwise it stalls, and its count goes up
+  by one.
+* A retiring anchor leaves with its 128 hard decisions and an unconverged flag,
+  which is set when it did not pass. A moves on to A + 1 and the new anchor's
+  count starts at zero.
+* When position 39 retires, the frame ends.
+
+The cap (0 to 3, default 3) and early exit (default on) come from the
+configuration in force for the frame. With early exit off every anchor makes
+exactly cap extra passes. With no stall, a sweep has four rows and retires one
+position, so a position takes four layers.
+
+Example, with no stall: 0 1 2 3 (A = 0 retires), 4 3 2 1 (A = 1 retires),
+2 3 4 5, 6 5 4 3, 4 5 6 7, and so on. If A = 4 stalls after 4 5 6 7, the
+backward sweep is 8 7 6 5 4, and the next forward sweep is 5 6 7 if it stalls
+again or 5 6 7 8 if it retires.
+
+Freezing
+~~~~~~~~
+
+A retired position's hard decisions are frozen: they are the ones emitted, and
+later write-backs no longer change them. Its posteriors and its rows' messages
+keep being updated as for any other position, in the register file and in the
+store. A position retires at its decision, so the write-backs of the sweep that
+decided it still update it, and those of the following sweep no longer do.
+
+Because every rule above refers only to the order of layers and the hard
+decisions after a sweep's last write-back, the decoded output depends only on
+the frame's LLRs and configuration, never on back-pressure, input gaps or
+pipeline stalls. The model computes the layers one after another in the same
+order.
+
+Output room
+~~~~~~~~~~~
+
+The output queue holds two positions. A sweep may start only while the
+positions in the queue plus the places reserved for undecided sweeps are fewer
+than two, and it reserves a place when it starts. Its decision frees the place,
+and fills it with the position if the anchor retires. Otherwise the decoder
+waits at the layer boundary, and the wait is not a pass.
+
+Pipeline
+--------
+
+Edges per cycle
+~~~~~~~~~~~~~~~
+
+Each check-node unit takes E = 4 edges a cycle (``EDGES_PER_CYCLE``). An edge
+is one block of 16 posteriors (112 bits). E = 3 gives a 10-cycle layer and
+about 40 cycles a position before frame ends, so it cannot meet the target.
+E = 6 was estimated at half as many cells again, and E = 4 comes nearer the
+planned size, so only E = 4 is built.
+
+Stages
+~~~~~~
+
+A layer reads its blocks in groups. A group is either one store word (two
+blocks of one position) or four blocks of one position from the register
+file. Each group passes through the same stages, one cycle each.
+
+=====  ===========================================================================
+stage  work
+=====  ===========================================================================
+I      the controller issues the group: store read address, register-file
+       entries, and the message sign word of the position if this is its first
+       group
+D      store data or register-file entries, multiplexer, circulant shift by
+       S[c][j], capture register inside the register-file fence
+Q      transport to the 16 units, R_old from the message staging,
+       Q = P - R_old, registered with its control
+M      running m1, m2, x and parity of the layer, and Q into the unit's
+       extrinsic buffer
+X      per write lane: Q from the buffer, new message, sat63(Q + R_new) into
+       the write-back register (one X cycle handles up to six blocks)
+W      transport back, inverse shift, register-file write or store write, and
+       the hard-decision update
+=====  ===========================================================================
+
+With a layer's last group in D at cycle 0, its first X is cycle 3 and its first
+write-back (W) is cycle 4. The read-to-write-back pipeline is therefore four
+cycles, as the architecture fixes it.
+
+Block routing
+~~~~~~~~~~~~~
+
+For a layer on row r that follows row r_prev and precedes row r_next, with
+P(r) = {r - 2, r - 1, r} within 0 to 39:
+
+* the register file holds P(r) and P(r_prev) in common, and the layer reads
+  those positions from it, in ascending order;
+* the other position (at most one) comes from the posterior store, and is read
+  first;
+* positions in P(r) and P(r_next) in common are written back to the register
+  file, in ascending order, four blocks a cycle;
+* the other position (at most one) is written back to the store, one word
+  (two blocks) a cycle.
+
+The first layer of a frame has no r_prev. The last layer of a sweep takes
+r_next as the first row of the next sweep, even when the frame may end there,
+because the register file is then simply not read again. A block of position p
+lives in register-file entry 8 (p mod 2) + j, so a position that enters takes
+the entries of the one that leaves.
+
+Steady state
+~~~~~~~~~~~~
+
+With the previous layer's last group in D at cycle 0 and three positions a
+layer:
+
+==========  =================================================================
+cycles      what happens
+==========  =================================================================
+1 to 4      D of the new layer's store position, one word (two blocks) a cycle
+4 to 7      W of the previous layer: 16 shared blocks to the register file,
+            four a cycle in the order in which the new layer reads them, and
+            the leaving position to the store, one word a cycle
+5 to 8      D of the new layer's shared blocks, each one cycle after its W
+==========  =================================================================
+
+That is an 8-cycle layer, 32 cycles a retired position and about 1,300 cycles
+a frame. The target is 40 cycles a position or better.
+
+Write-back phase
+~~~~~~~~~~~~~~~~
+
+Each layer has an X phase of five cycles, X0 to X4. Write-back lanes are used
+in X0 to X3 and land in W0 to W3 (X + 1). The message store writes the layer's
+five message words in X0 to X4, one a cycle: the two minimum words first,
+then the sign words for c = 0, 1 and 2. One layer is in its X phase at a time.
+
+Interlocks
+~~~~~~~~~~
+
+The table above is the steady state, not a rule that the logic relies on. The
+controller holds back a group, a layer or a phase until what it needs is ready:
+
+* A register-file group waits until each of its four entries has no pending
+  write. A layer sets the pending bits of the entries that it will write when
+  its first group issues, and each W clears its entries. The group may issue
+  in the cycle of that W, so its D reads the entry in the next cycle.
+* A store group waits until its position has arrived.
+* A layer's first group waits until the layer two before it has finished its
+  X phase, so at most two layers are in flight and the two running minimum
+  sets of each unit suffice.
+* A layer's first group waits until its two minimum words have been read, and
+  every message read waits until the layer that writes that word of that row
+  has written it.
+* A layer's X0 waits until its last group has passed M, the previous layer's
+  X phase has ended, and, if the previous layer ended a sweep, the decision has
+  been registered.
+* While a decision is outstanding, the next sweep may run ahead only on rows
+  that do not depend on it: a backward sweep down to row A + 2, a forward
+  sweep up to row A + 3, and neither when A is 39.
+* A sweep's first layer waits for room in the output queue, and the first
+  layer of a frame waits until the previous frame's last decision.
+
+RTL assertions check that at most two layers are in flight, that a layer's
+last write-back lands at most ten cycles after its last D when nothing but the
+previous X phase holds it, that no register-file group reads an entry with a
+pending write, that no SRAM address is read and written in one cycle, and that
+each decision is registered before the next layer's first write-back.
+
+Decisions
+~~~~~~~~~
+
+The hard decisions of positions A - 2 to A + 2 stand in a five-entry window of
+128 bits each, with positions outside the frame at zero. W updates an entry
+only for A <= p <= A + 2, so frozen entries stay as they were. A sweep writes
+back every position from A to A + 2, so the window is current at every
+decision even though positions A + 3 and A + 4 are not kept. The cycle after a
+sweep's last W registers the 48 checks, and the next one registers the
+decision. On a retirement the window moves down by one entry (a zero entry
+enters at the top), the anchor's entry goes to the output queue, and the
+message slot of row A is marked empty.
+
+Memories
+--------
+
+Posterior store
+~~~~~~~~~~~~~~~
+
+Four ``fakeregfile_128x64`` macros side by side form one 256-bit word of 128
+addresses. A word holds two blocks, block 2w in bits 0 to 111 and block
+2w + 1 in bits 128 to 239, with bit i of a block at bits 7i to 7i + 6. A
+position takes four words in one of 32 position slots, at address
+4 * slot + w. The store has one read port and one write port. Write-backs own
+the write port when they use it, and arrivals take it otherwise, one block a
+cycle under the write mask.
+
+Positions take slots in arrival order, counted by a 7-bit sequence number whose
+low five bits give the slot. A slot is free once its position can no longer be
+read, which is when A is at least p + 3, or when the frame has ended. The
+unpacker starts a new position only into a free slot.
+
+Message store
+~~~~~~~~~~~~~
+
+Two ``fakeregfile_64x64`` macros form one 128-bit word of 64 addresses. Row r
+has slot r mod 8 and five words at address 8 (r mod 8) + k.
+
+====  ==================================================================
+word  contents
+====  ==================================================================
+0     checks 0 to 7, check i at bits 13i to 13i + 12: m1 (bits 0 to 3),
+      m2 (4 to 7), x (8 to 12)
+1     checks 8 to 15, in the same way
+2+c   new signs of edges (c, j), check i at bit 16j + i
+====  ==================================================================
+
+Only rows A to A + 4 are live, so slots modulo 8 never collide. Each slot has a
+valid bit in place of a clear. A layer's messages read as zero while the bit is
+clear, the layer's X phase sets it, and it is cleared when its row drops below
+the anchor and at the start of each frame.
+
+Both macros read one cycle after the address. The kit ships no usable model
+for them, so each wrapper has its own model, and it asserts that no address is
+read and written in the same cycle.
+
+Register file
+~~~~~~~~~~~~~
+
+Sixteen entries of 112 bits in flip-flops, each behind its own clock gate.
+Read lane l of a register-file group reads block 4h + l of the position, and
+write lane l writes the same block, so each entry has one write lane and each
+read lane a four-way choice.
+
+Check-node units
+~~~~~~~~~~~~~~~~
+
+Unit i handles check i of the current row. It holds two running minimum sets
+(one per layer parity), two staged minimum words, the eight staged signs of
+the group's position, four Q registers and an extrinsic buffer of 32 entries
+of 8 bits. The buffer entry of block j of position p is 8 (p mod 4) + j, so
+the positions of two consecutive layers never share an entry.
+
+Budgets
+-------
+
+Full scan in 32 chains of at most 350 flops caps the design at 11,200 flops,
+and the plan keeps 3% of that free (10,900).
+
+=================================================  ======
+group                                              flops
+=================================================  ======
+register file, 16 x 112                            1,792
+read capture, 4 x 112                              448
+extrinsic buffers, 16 units x 32 x 8               4,096
+Q registers, 16 units x 4 x 8                      512
+running minimum sets, 16 x 2 x 14                  448
+staged minimum words and signs, 16 x (2 x 13 + 8)  544
+write-back registers, 16 units x 6 x 7             672
+hard-decision window, 5 x 128                      640
+unpacker, output queue, controller, reset tree     about 1,200
+total                                              about 10,350
+=================================================  ======
+
+The first synthesis corrects this table with counted figures.
+
+The outline follows from 46% utilization (cell area with scan flops, plus
+macro area, over the L-shaped core). The macros take 4 x 8.36 x 33.6 plus
+2 x 8.36 x 28.0 = 1,592 um2.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and releases through ``ldpc_reset_sync``, a
+two-stage synchronizer whose output asserts at once. It feeds a registered
+reset tree, and every other flip-flop takes a synchronous reset from it, since
+the kit's scan flip-flops have no reset pin. The datapath registers, the
+register file and the buffers hold no state across layers that is read before
+it is written, so they have no reset. ``rst_n`` must stay low for at least
+four cycles of ``clk``. A reset empties every frame in flight and restores the
+default configuration.
+
+Clocks, modes and gating
+------------------------
+
+There is one clock, ``clk``. Mode ``func`` runs it at 941.176 ps and mode
+``shift`` at 10 ns with ``scan_en`` at 1. Clock gates use the kit's ICG cell
+behind ``ldpc_clock_gate``, whose test enable is ``scan_en``: one per
+register-file entry, one per buffer entry group, and more inferred by
+synthesis.
