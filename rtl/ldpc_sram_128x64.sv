@@ -1,0 +1,31 @@
+// Wrapper for one 128x64 register-file macro
+
+module ldpc_sram_128x64 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic [63:0] wr_mask
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (rd_en),
+    .raddr_in  (rd_addr),
+    .rdata_out (rd_data),
+    .wclk      (clk),
+    .wen_in    (wr_en),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  (wr_mask)
+  );
+
+  // The macro does not define what a read returns when the same address is
+  // written in that cycle. An unknown address with both enables high fails too.
+  no_read_write_collision: assert property (@(posedge clk) rd_en !== 1'b1 || wr_en !== 1'b1 || rd_addr != wr_addr)
+    else $error("read and write of address %0d in one cycle", rd_addr);
+
+endmodule
