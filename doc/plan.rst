@@ -18,8 +18,10 @@ A frame has 40 positions (0 to 39). A position holds eight variable blocks
 position p = r - c for c = 0, 1, 2, where p lies in 0 to 39, through a
 circulant with shift S[c][j]: check i of row r reads bit (i + S[c][j]) mod 16
 of that block. Inside the frame a row has 24 edges; rows 0 and 41 have 8 and
-rows 1 and 40 have 16. Every variable bit has three checks, and the rate is
-278/320.
+rows 1 and 40 have 16. Every variable bit has three checks. The design rate
+is 278/320, but two of the 672 checks are dependent (for each residue of r
+mod 3, the rows' checks add up to the parity of the whole frame), so a frame
+carries 4,450 information bits.
 
 =====  ==  ==  ==  ==  ==  ==  ==  ==
 c      j=0 1   2   3   4   5   6   7
@@ -68,7 +70,9 @@ is one pass over one row, and for each check it computes:
 Because f does not decrease, the smallest f over the other edges equals f of
 the smallest abs(Q) over them, so this is offset min-sum with an offset of one
 LSB. When two edges tie for the minimum, m1 = m2 and the choice of x changes no
-message. The hard decision of a bit is 1 when its posterior is negative.
+message. The units keep the first edge in read order that gives m1 and the
+model keeps the lowest edge index, so stored message words are compared only
+after decompression. The hard decision of a bit is 1 when its posterior is negative.
 
 Each check keeps its messages compressed as m1 and m2 (4 bits each), x
 (5 bits) and one new sign per edge, 37 bits a check and 592 bits a row.
@@ -114,7 +118,9 @@ decisions as they stand after the sweep's last write-back.
 The cap (0 to 3, default 3) and early exit (default on) come from the
 configuration in force for the frame. With early exit off every anchor makes
 exactly cap extra passes. With no stall, a sweep has four rows and retires one
-position, so a position takes four layers.
+position, so a position takes four layers. A clean frame takes exactly 158
+layers, because the sweep that decides position 38 runs 38 to 41 and the last
+one is only 40, 39.
 
 Example, with no stall: 0 1 2 3 (A = 0 retires), 4 3 2 1 (A = 1 retires),
 2 3 4 5, 6 5 4 3, 4 5 6 7, and so on. If A = 4 stalls after 4 5 6 7, the
@@ -127,7 +133,9 @@ Freezing
 A retired position's hard decisions are frozen: they are the ones emitted, and
 later write-backs no longer change them. Its posteriors and its rows' messages
 keep being updated as for any other position, in the register file and in the
-store. A position retires at its decision, so the write-backs of the sweep that
+store. This replaces the plan's rule that a write-back to a frozen position
+returns the posterior as read, because that rule leaves the extrinsic values
+of a retired position's rows inconsistent with its posterior. A position retires at its decision, so the write-backs of the sweep that
 decided it still update it, and those of the following sweep no longer do.
 
 Because every rule above refers only to the order of layers and the hard
@@ -224,7 +232,11 @@ cycles      what happens
 ==========  =================================================================
 
 That is an 8-cycle layer, 32 cycles a retired position and about 1,300 cycles
-a frame. The target is 40 cycles a position or better.
+a frame. The turnaround 40, 41, 40 comes in two kinds: a forward sweep that
+ends at 41 followed by a backward sweep from 40, or a forward sweep that ends
+at 40 (after anchor 37 stalls) followed by a backward sweep from 41. The
+decision falls after the first row 41 in the first kind and after row 40 in
+the second. The target is 40 cycles a position or better.
 
 Write-back phase
 ~~~~~~~~~~~~~~~~
@@ -256,7 +268,9 @@ controller holds back a group, a layer or a phase until what it needs is ready:
   been registered.
 * While a decision is outstanding, the next sweep may run ahead only on rows
   that do not depend on it: a backward sweep down to row A + 2, a forward
-  sweep up to row A + 3, and neither when A is 39.
+  sweep up to row A + 2, and neither when A is 39. (A forward sweep's row
+  A + 3 does not depend on the decision either, but whether it ends the sweep
+  does, so the controller waits there too.)
 * A sweep's first layer waits for room in the output queue, and the first
   layer of a frame waits until the previous frame's last decision.
 
@@ -274,8 +288,8 @@ The hard decisions of positions A - 2 to A + 2 stand in a five-entry window of
 only for A <= p <= A + 2, so frozen entries stay as they were. A sweep writes
 back every position from A to A + 2, so the window is current at every
 decision even though positions A + 3 and A + 4 are not kept. The cycle after a
-sweep's last W registers the 48 checks, and the next one registers the
-decision. On a retirement the window moves down by one entry (a zero entry
+sweep's last W registers whether all 48 checks pass, together with the
+retirement choice, and the next edge carries out the decision. On a retirement the window moves down by one entry (a zero entry
 enters at the top), the anchor's entry goes to the output queue, and the
 message slot of row A is marked empty.
 
