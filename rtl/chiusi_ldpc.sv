@@ -120,7 +120,7 @@ module chiusi_ldpc #(
 
   ldpc_post_store u_post_store (
     .clk     (clk),
-    .rst     (rst_memory),
+    .rst     (rst_memory || !rst_n_sync),
     .scan_en (scan_en),
     .rd_en   (st_rd_en),
     .rd_addr (st_rd_addr),
@@ -147,7 +147,7 @@ module chiusi_ldpc #(
 
   ldpc_msg_store u_msg_store (
     .clk     (clk),
-    .rst     (rst_memory),
+    .rst     (rst_memory || !rst_n_sync),
     .rd_en   (msg_rd_en),
     .rd_addr (msg_rd_addr),
     .rd_data (msg_rd_data),
@@ -204,6 +204,7 @@ module chiusi_ldpc #(
   ldpc_window_ctrl u_ctrl (
     .clk              (clk),
     .rst              (rst_ctrl),
+    .in_reset         (!rst_n_sync),
     .arrived_seq      (arrived_seq),
     .free_seq         (free_seq),
     .fd_valid         (fd_valid),
@@ -413,6 +414,7 @@ module chiusi_ldpc #(
   ldpc_output u_output (
     .clk              (clk),
     .rst              (rst_output),
+    .in_reset         (!rst_n_sync),
     .push             (push),
     .push_hd          (push_hd),
     .push_unconverged (push_unconverged),

@@ -11,13 +11,12 @@ module ldpc_msg_store (
   input  logic [127:0] wr_data
 );
 
-  // The store holds no state of its own outside the macros
-  logic unused;
-  assign unused = rst;
-
+  // The store holds no state of its own outside the macros, and rst only
+  // quiets the wrappers' checks
   for (genvar m = 0; m < 2; m++) begin : g_macro
     ldpc_sram_64x64 u_sram (
-      .clk     (clk),
+      .clk      (clk),
+      .in_reset (rst),
       .rd_en   (rd_en),
       .rd_addr (rd_addr),
       .rd_data (rd_data[64*m +: 64]),

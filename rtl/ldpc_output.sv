@@ -7,6 +7,7 @@
 module ldpc_output (
   input  logic         clk,
   input  logic         rst,
+  input  logic         in_reset,
   input  logic         push,
   input  logic [127:0] push_hd,
   input  logic         push_unconverged,
@@ -134,7 +135,7 @@ module ldpc_output (
     end
   end
 
-  no_push_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) push !== 1'b1 || count != 2'd2)
+  no_push_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0 || in_reset !== 1'b0) push !== 1'b1 || count != 2'd2)
     else $error("push into a full output queue");
 
 endmodule

@@ -17,9 +17,10 @@ module ldpc_post_store (
   output logic           ar_ack
 );
 
-  // The store holds no state of its own outside the macros
+  // The store holds no state of its own outside the macros, and rst only
+  // quiets the wrappers' checks
   logic unused;
-  assign unused = rst | scan_en;
+  assign unused = scan_en;
 
   logic         wr_en;
   logic [6:0]   wr_addr;
@@ -36,7 +37,8 @@ module ldpc_post_store (
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     ldpc_sram_128x64 u_sram (
-      .clk     (clk),
+      .clk      (clk),
+      .in_reset (rst),
       .rd_en   (rd_en),
       .rd_addr (rd_addr),
       .rd_data (rd_data[64*m +: 64]),

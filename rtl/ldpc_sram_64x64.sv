@@ -2,6 +2,7 @@
 
 module ldpc_sram_64x64 (
   input  logic        clk,
+  input  logic        in_reset,
   input  logic        rd_en,
   input  logic [5:0]  rd_addr,
   output logic [63:0] rd_data,
@@ -25,7 +26,9 @@ module ldpc_sram_64x64 (
 
   // The macro does not define what a read returns when the same address is
   // written in that cycle. An unknown address with both enables high fails too.
-  no_read_write_collision: assert property (@(posedge clk) rd_en !== 1'b1 || wr_en !== 1'b1 || rd_addr != wr_addr)
+  // The check rests while reset is applied or still on its way down the tree,
+  // because the controller's state is arbitrary until the tree has reached it.
+  no_read_write_collision: assert property (@(posedge clk) disable iff (in_reset !== 1'b0) rd_en !== 1'b1 || wr_en !== 1'b1 || rd_addr != wr_addr)
     else $error("read and write of address %0d in one cycle", rd_addr);
 
 endmodule

@@ -10,6 +10,7 @@ module ldpc_window_ctrl
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         in_reset,
 
   input  logic [6:0]   arrived_seq,
   output logic [6:0]   free_seq,
@@ -888,19 +889,19 @@ module ldpc_window_ctrl
     end
   end
 
-  two_layers_in_flight: assert property (@(posedge clk) disable iff (rst) !(issue && head_start && lay_busy[head_layer.tag]))
+  two_layers_in_flight: assert property (@(posedge clk) disable iff (rst || in_reset) !(issue && head_start && lay_busy[head_layer.tag]))
     else $error("a third layer issued");
-  write_back_deadline: assert property (@(posedge clk) disable iff (rst) !(x_active && x_step == 3'd4 && !x_excused && since_d[x_layer.tag] > 4'd10))
+  write_back_deadline: assert property (@(posedge clk) disable iff (rst || in_reset) !(x_active && x_step == 3'd4 && !x_excused && since_d[x_layer.tag] > 4'd10))
     else $error("last write-back of row %0d more than ten cycles after its last read", x_layer.row);
-  no_pending_read: assert property (@(posedge clk) disable iff (rst) !(d_valid && !d_from_store && (d_mask & pending[!d_tag]) != 16'd0))
+  no_pending_read: assert property (@(posedge clk) disable iff (rst || in_reset) !(d_valid && !d_from_store && (d_mask & pending[!d_tag]) != 16'd0))
     else $error("register-file read of an entry with a pending write");
-  decision_in_time: assert property (@(posedge clk) disable iff (rst) !(dec_owed && (w_rf_valid || w_st_valid)))
+  decision_in_time: assert property (@(posedge clk) disable iff (rst || in_reset) !(dec_owed && (w_rf_valid || w_st_valid)))
     else $error("write-back before the decision of the previous sweep");
-  one_store_word: assert property (@(posedge clk) disable iff (rst) !(x_start && x_active && x_step != 3'd4))
+  one_store_word: assert property (@(posedge clk) disable iff (rst || in_reset) !(x_start && x_active && x_step != 3'd4))
     else $error("two write-back phases at once");
-  no_store_collision: assert property (@(posedge clk) disable iff (rst) !(st_rd_en && ev_en && st_rd_addr == ev_addr))
+  no_store_collision: assert property (@(posedge clk) disable iff (rst || in_reset) !(st_rd_en && ev_en && st_rd_addr == ev_addr))
     else $error("store read of a word that is being written");
-  no_window_race: assert property (@(posedge clk) disable iff (rst) !(decide && (w_rf_valid || w_st_valid)))
+  no_window_race: assert property (@(posedge clk) disable iff (rst || in_reset) !(decide && (w_rf_valid || w_st_valid)))
     else $error("write-back in the decision cycle");
 `endif
 

@@ -26,6 +26,7 @@ module ldpc_output_tb;
   ldpc_output u_dut (
     .clk              (clk),
     .rst              (rst),
+    .in_reset         (1'b0),
     .push             (push),
     .push_hd          (push_hd),
     .push_unconverged (push_unconverged),
