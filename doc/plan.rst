@@ -23,13 +23,13 @@ is 278/320, but two of the 672 checks are dependent (for each residue of r
 mod 3, the rows' checks add up to the parity of the whole frame), so a frame
 carries 4,450 information bits.
 
-=====  ==  ==  ==  ==  ==  ==  ==  ==
-c      j=0 1   2   3   4   5   6   7
-=====  ==  ==  ==  ==  ==  ==  ==  ==
-0      6   2   12  13  2   3   15  5
-1      3   14  1   5   13  10  15  15
-2      9   12  4   4   1   3   0   1
-=====  ==  ==  ==  ==  ==  ==  ==  ==
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+S      j=0  j=1  j=2  j=3  j=4  j=5  j=6  j=7
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+c=0    6    2    12   13   2    3    15   5
+c=1    3    14   1    5    13   10   15   15
+c=2    9    12   4    4    1    3    0    1
+=====  ===  ===  ===  ===  ===  ===  ===  ===
 
 The lifted graph has no 4-cycle. Two checks of rows r and r + 1 meet two
 blocks of the same position only if two differences S[c][j] - S[c'][j] agree

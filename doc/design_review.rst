@@ -1,0 +1,202 @@
+Chiusi-LDPC design review
+=========================
+
+Before design work, the plan of the Chiusi-LDPC window decoder was given to
+readers who had no part in it, together with the requirements. They worked
+concrete cases through it and reported only faults that they could show.
+Rows R1 to R13 are their findings, and the plan was corrected for each one
+that has a fix. Rows S1 to S3 are cases that a second reading of the plan
+found, and which the specification now settles.
+
+The last column names the bench runs, by their leading plusargs, and the RTL
+assertions that cover a row. "Planned" marks a run or script that does not
+exist yet. Naming a run here says what it covers, not that it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The leaving position's eight blocks were written back after the shared
+       ones, through the same inverse shifters. The store takes one word of
+       two blocks a cycle, so the layer's last write-back came 12 cycles
+       after its last read, over the fixed ten. Sharing the four inverse
+       shifters instead stretched the layer to 11 cycles and a position to
+       44.
+     - serious
+     - Six write-back lanes, four to the register file and two to the store,
+       so that the store write runs beside the register-file write. The read
+       reaches its first write-back in four cycles, with the capture register
+       inside the register-file fence. Write-backs then land in cycles 4 to 7
+       of an 8-cycle layer (the specification, sections Stages and Steady
+       state).
+     - RTL assertions ``write_back_deadline`` and ``one_store_word``. Bench
+       run ``case=workload,figure`` and its cycles per position. Placed
+       timing of the read-to-write-back loop (planned).
+   * - R2
+     - At the turnarounds T, T+1, T and A+1, A, A+1, the third layer reads
+       back from the store the position that the first layer evicted. In the
+       plan's table, word k was written in cycle 9+k and read from the same
+       address in the same cycle, so the wrapper's assertion fires or the
+       read returns stale data.
+     - serious
+     - Evictions end in cycle 7. The controller keeps a pending bit for
+       every register-file entry, posterior word and message word, and every
+       read waits for its pending write (the specification, section
+       Interlocks).
+     - Every bench run, since each frame has turnarounds, bit-exact against
+       the model. SRAM wrapper assertion ``no_read_write_collision`` and RTL
+       assertions ``no_pending_read`` and ``no_store_collision``.
+   * - R3
+     - At the frame end the rows run 40, 41, 40. Row 41 has only eight
+       blocks, so the second row-40 layer read position 38 from the store
+       before the first row-40 layer had written it.
+     - serious
+     - The pending bits of R2 cover it, and the specification lists this
+       turnaround.
+     - Bench run ``case=ends``, with anchors 37 to 39 stalling.
+   * - R4
+     - Dropping the write-backs to retired positions left the register file
+       without a retired position that the next layer reads. In a backward
+       sweep, layer A+1 loads position A-1 from the store, and layer A then
+       reads stale register-file entries for it.
+     - serious
+     - Every write-back fills the register file, retired positions included.
+       The specification goes further than the plan's fix, since posteriors
+       of retired positions keep updating and only their hard decisions are
+       frozen (S1).
+     - Bench run ``case=turnarounds``, which retires and stalls anchors
+       after both sweep directions.
+   * - R5
+     - The first layer of the next sweep writes the anchor's position, and
+       whether that write counts for the frozen hard decisions depends on
+       the decision. An RTL whose syndrome arrives late then differs from
+       the model bit for bit.
+     - serious
+     - The decision is registered in the cycle after the sweep's last
+       write-back, and the next layer's write-back phase waits for it. A
+       retiring position is frozen from the next sweep's write-backs on, and
+       the model applies the same rule (the specification, sections Freezing
+       and Decisions).
+     - Bench run ``case=turnarounds``. RTL assertions ``decision_in_time``
+       and ``no_window_race``.
+   * - R6
+     - The next frame's row 0 could start as soon as the last layer of the
+       previous frame stopped reading. Its write-back then met the old
+       layer's on the inverse shifters, and its row 1 needed a third set of
+       running minima. With early exit off and a cap of 1 or more this
+       happened in every frame.
+     - serious
+     - A frame's first layer waits for the previous frame's last decision,
+       and a layer's first group waits until the layer two before it has
+       left its write-back phase, so at most two layers are in flight. This
+       costs about 12 cycles a frame.
+     - Bench run ``case=caps``, back-to-back frames with early exit off and
+       caps 0 to 3. RTL assertion ``two_layers_in_flight``.
+   * - R7
+     - When a forward sweep reaches row 41, the speculative backward sweep
+       would start at row 42, which does not exist, and the plan gave no
+       other start.
+     - serious
+     - The backward sweep then starts at row 40.
+     - Bench run ``case=ends``.
+   * - R8
+     - With ``out_ready`` held low on a clean frame, a passing anchor could
+       not leave and was counted as a stall. After the cap it came out
+       flagged unconverged, and positions A+1 to A+3 got sweeps that the
+       model never runs.
+     - serious
+     - A sweep that could retire a position starts only when the output
+       queue has room for it. Otherwise the decoder waits at a layer
+       boundary, and a wait is never a pass. S3 corrects how the room is
+       counted.
+     - Bench runs ``case=workload,out_ready=long`` and
+       ``case=stalls,out_ready=long``, whose output and flags must equal the
+       model's without back-pressure.
+   * - R9
+     - The flop estimate of 10,400 counted 22 live edges a unit where 28 to
+       32 are live, and left out the reset tree. With an eviction buffer the
+       total came to about 11,500, over the 11,200 that 32 chains of 350
+       flops can take.
+     - serious
+     - The eviction path needs no buffer after R1. The budget now counts the
+       values live in each cycle and keeps 3% of the scan capacity free (the
+       specification, section Budgets). The first synthesis replaces the
+       estimate with a count.
+     - Flop count of the first synthesis in the runs table (planned). The
+       scan check script on chain count and length (planned).
+   * - R10
+     - With the register file at the centre and no register before the
+       check-node units, each register-file flop was captured in units 0 and
+       15, about 90 um away. The fence, squeezed into 34 um of height, came
+       out about 63 um wide, and the 60 um rule failed.
+     - serious
+     - The read shifters' capture registers sit inside the register-file
+       fence, about 45 by 50 um at the inner corner of the L and across
+       y = H/2. The message SRAMs flank it, and the units' first stages lie
+       nearest to it.
+     - Register-file wire-length script at global placement and on the
+       routed database (planned).
+   * - R11
+     - The locked cell count of 100,000 was read as three times the required
+       size, because the size check allows 1.5 times the setting.
+     - serious
+     - No change. The locked figure is a ceiling against gross errors at
+       twice the planned size, since synthesis settings alone move the count
+       by half. The planned size stays about 50,000 placed cells, and the
+       README reports placed cells against it.
+     - Cell counts at each synthesis and placement in the runs table and the
+       README (planned).
+   * - R12
+     - The SRAMs have only a typical timing view, a flat 218 ps read. Sign-off
+       adds 10% for that, giving 240 ps, while the kit's flip-flops are 1.40
+       to 1.44 times slower at SS than at TT, so a real SS read is nearer
+       305 ps.
+     - minor
+     - The constraints derate the SRAMs by 10% early and 40% late, and every
+       figure on an SRAM path is marked as an estimate.
+     - Placed and routed timing of the store-to-capture path under that
+       derate (planned).
+   * - R13
+     - Three edges a cycle are allowed by the requirements, but give a
+       10-cycle layer and about 40 cycles a position before the frame ends,
+       so the locked goal can never be met.
+     - minor
+     - Only four edges a cycle are built (the specification, section Edges
+       per cycle).
+     - Bench run ``case=workload,figure`` and its cycles per position.
+   * - S1
+     - With the plan's fix for R4, a retired position's posterior was held
+       as read, while its rows' messages kept changing. The next layer on
+       such a row subtracts the row's new message from a posterior that
+       still holds the old one, so its extrinsic value is off by the change.
+     - serious
+     - Only the hard decisions freeze. Posteriors and messages of retired
+       positions keep updating (the specification, section Freezing).
+     - Bench runs ``case=turnarounds`` and ``case=stalls``, bit-exact
+       against the model.
+   * - S2
+     - A position that a backward sweep retired left the register file with
+       its store write suppressed, so its final posterior never reached the
+       store, and later layers read a stale one.
+     - serious
+     - Every position that leaves the register file is written to the store
+       (the specification, section Block routing).
+     - The same bench runs as S1.
+   * - S3
+     - The output-queue check counted only the positions in the queue. A
+       sweep starts before the previous sweep's decision is known, so with
+       one place free both sweeps could retire into it, and with
+       ``out_ready`` low a position was lost.
+     - serious
+     - A sweep reserves a place when it starts, and its decision frees the
+       place or fills it with the retired position (the specification,
+       section Output room).
+     - Bench runs with long output holds, ``case=workload,out_ready=long``
+       and ``case=stalls,out_ready=long``. RTL assertion
+       ``no_push_when_full``.
