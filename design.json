@@ -27,7 +27,7 @@
     "seconds": 9,
     "plusargs": [
       "+case=workload +figure",
-      "+case=workload +out_ready=long +seed=2",
+      "+case=workload +out_ready=long +seed=2 +hold=0",
       "+case=stalls +out_ready=random +seed=3",
       "+case=caps +in_gaps=random +seed=4",
       "+case=ends +out_ready=random +in_gaps=random +seed=5",
@@ -37,7 +37,7 @@
       "+case=reset +seed=9",
       "+case=reset +reset=mid +out_ready=random +seed=10",
       "+case=reset +reset=mid +in_gaps=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+case=stalls +out_ready=long +in_gaps=starve +scramble +seed=12"
+      "+case=stalls +out_ready=long +in_gaps=starve +scramble +seed=12 +hold=1"
     ]
   },
   "spec": "doc/plan.rst",

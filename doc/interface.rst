@@ -239,12 +239,23 @@ section Output room). Nothing is dropped or changed, and a wait never counts
 as an extra pass, so the output equals the output with ``out_ready`` held
 high. While the decoder waits, the store fills up and ``in_ready`` falls.
 
-``in_ready`` is low in these cases:
+Input beats enter a two-beat buffer whenever ``in_ready`` is high. A data beat
+leaves the buffer when it is written into the posterior store, which waits
+while a write-back holds the store's write port, and the first beat of a
+position is written only into a free slot of the 32 (the specification,
+section Posterior store). ``in_ready`` is low in these cases:
 
-* while no position slot of the posterior store is free
+* while the buffer holds two beats, for example because no position slot is
+  free
 * while a fill is being written
-* in a cycle in which a write-back holds the store's write port
 * during reset, and until the block is ready after it
+
+For example, with ``out_ready`` held low from the first beat of position 38 of
+a frame, positions 38 and 39 fill the output queue and the decoder waits before
+the next frame's first layer. Every slot of the earlier frame is then free, so
+the block takes exactly 258 beats of the next frame (positions 0 to 31 and the
+first two beats of position 32) and holds ``in_ready`` low until ``out_ready``
+rises.
 
 A gap in ``in_valid``, inside a frame or between frames, delays the decoding
 and changes no result.

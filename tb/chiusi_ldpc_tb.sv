@@ -13,6 +13,10 @@ module chiusi_ldpc_tb;
   localparam int READY_CYCLES = 8;
   localparam int IDLE_LIMIT = 5000;
   localparam real POSITION_LIMIT = 40.0;
+  localparam int STORE_SLOTS = 32;
+  localparam int INPUT_BUFFER = 2;
+  localparam int HOLD_POSITION = 38;
+  localparam int HOLD_QUIET = 1000;
 
   // Ports
   logic        clk;
@@ -81,6 +85,7 @@ module chiusi_ldpc_tb;
   int    max_cycles;
   bit    scramble;
   bit    measure;
+  int    hold_frame;
   real   period_ns;
 
   // Cycle phases in ps
@@ -164,6 +169,13 @@ module chiusi_ldpc_tb;
   longint first_retirement;
   longint last_retirement;
 
+  // Output hold from position 38 of one frame
+  int hold_beat;
+  int hold_taken;
+  bit hold_active;
+  bit hold_done;
+  int hold_quiet;
+
   function automatic logic [26:0] port_beat();
     return {out_first, out_last, out_unconverged, out_tag, out_data};
   endfunction
@@ -206,6 +218,7 @@ module chiusi_ldpc_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941176;
     scramble = $test$plusargs("scramble");
     measure = $test$plusargs("figure");
+    if (!$value$plusargs("hold=%d", hold_frame)) hold_frame = -1;
 
     if (out_ready_mode != "always" && out_ready_mode != "random" && out_ready_mode != "long")
       fail($sformatf("unknown +out_ready=%s", out_ready_mode));
@@ -215,6 +228,8 @@ module chiusi_ldpc_tb;
       fail($sformatf("unknown +reset=%s", reset_mode));
     if (measure && (out_ready_mode != "always" || in_gaps_mode != "none" || reset_mode != "none"))
       fail("+figure needs +out_ready=always, +in_gaps=none and +reset=none");
+    if (hold_frame >= 0 && (measure || reset_mode != "none"))
+      fail("+hold needs +reset=none and no +figure");
     if (period_ns < 0.1 || period_ns > 100.0)
       fail($sformatf("period_ns %f out of range", period_ns));
 
@@ -334,10 +349,37 @@ module chiusi_ldpc_tb;
     if (reset_mode == "mid" && segments < 2) fail("+reset=mid needs a case with two or more segments");
     if (measure && segments != 1) fail("+figure needs a case of one segment");
 
+    // With the output held from position 38 of frame F, positions 38 and 39 fill the output
+    // queue and the decoder waits before frame F + 1. Every slot is then free for that frame,
+    // so the block takes 32 of its positions and two beats more.
+    if (hold_frame >= 0) begin
+      int first_seen;
+      int next_start;
+      if (segments != 1) fail("+hold needs a case of one segment");
+      if (out_count < (hold_frame + 2) * FRAME_BEATS) fail($sformatf("+hold=%0d needs %0d output frames", hold_frame, hold_frame + 2));
+      first_seen = 0;
+      next_start = -1;
+      for (int i = 0; i < in_count && next_start < 0; i++)
+        if (!in_list[i][90] && in_list[i][89]) begin
+          if (first_seen == hold_frame + 1) next_start = i;
+          first_seen++;
+        end
+      hold_taken = next_start + STORE_SLOTS * POSITION_BEATS + INPUT_BUFFER;
+      if (next_start < 0 || hold_taken > in_count) fail($sformatf("+hold=%0d: the case has no whole frame %0d", hold_frame, hold_frame + 1));
+      else
+        for (int i = next_start; i < hold_taken; i++)
+          if (in_list[i][90] || in_list[i][88] || (i > next_start && in_list[i][89]))
+            fail($sformatf("+hold=%0d: beat %0d of frame %0d is not a plain data beat", hold_frame, i - next_start, hold_frame + 1));
+      hold_beat = hold_frame * FRAME_BEATS + HOLD_POSITION * POSITION_BEATS;
+    end
+
     $display("case %s: %0d input beats (%0d configuration packets), %0d output beats, %0d segments",
              case_name, in_count, config_beats, out_count, segments);
     $display("options: seed %0d, out_ready %s, in_gaps %s, reset %s, scramble %0d, period %0d ps",
              seed, out_ready_mode, in_gaps_mode, reset_mode, scramble, period_ps);
+    if (hold_frame >= 0)
+      $display("options: output held from beat %0d until in_ready has been low for %0d cycles, with %0d input beats taken by then",
+               hold_beat, HOLD_QUIET, hold_taken);
   endtask
 
   // Input pacing
@@ -478,6 +520,7 @@ module chiusi_ldpc_tb;
     // The beats of an open frame are never taken
     if (in_reset) out_ready = 1'b1;
     else if (out_next >= out_end && open_frame[segment]) out_ready = 1'b0;
+    else if (hold_active) out_ready = 1'b0;
     else out_ready = next_ready();
   endtask
 
@@ -605,6 +648,23 @@ module chiusi_ldpc_tb;
       gap = input_gap();
     end
 
+    // Output hold. Once in_ready has stayed low long enough, the count of input beats is final
+    if (hold_frame >= 0 && !hold_done && !hold_active && out_next - out_start[segment] == hold_beat) begin
+      hold_active = 1;
+      hold_quiet = 0;
+      $display("output held at cycle %0d, %0d input beats taken", cycle, segment_in_taken);
+    end else if (hold_active) begin
+      hold_quiet = in_ready === 1'b0 ? hold_quiet + 1 : 0;
+      if (hold_quiet == HOLD_QUIET) begin
+        $display("output released at cycle %0d, %0d input beats taken", cycle, segment_in_taken);
+        if (segment_in_taken != hold_taken)
+          fail($sformatf("with the output held from position %0d of frame %0d the block took %0d input beats, not %0d",
+                         HOLD_POSITION, hold_frame, segment_in_taken, hold_taken));
+        hold_active = 0;
+        hold_done = 1;
+      end
+    end
+
     // Watchdogs
     if (in_fire || out_fire || settling || draining || in_reset) idle_cycles = 0;
     else idle_cycles++;
@@ -648,6 +708,7 @@ module chiusi_ldpc_tb;
     if (in_taken == 0 || beats_checked == 0) fail("no beats were transferred");
     if (out_next != out_end || in_next != in_end)
       fail($sformatf("run ended with %0d input and %0d output beats open", in_end - in_next, out_end - out_next));
+    if (hold_frame >= 0 && !hold_done) fail("the output hold never ended");
     if (measure) begin
       if (frames_checked < 4) fail($sformatf("+figure needs four frames or more, the case has %0d", frames_checked));
       if (unconverged_beats > 0) fail("+figure needs clean frames, but some positions retired unconverged");
@@ -726,6 +787,12 @@ module chiusi_ldpc_tb;
     retirements = 0;
     first_retirement = 0;
     last_retirement = 0;
+    hold_frame = -1;
+    hold_beat = 0;
+    hold_taken = 0;
+    hold_active = 0;
+    hold_done = 0;
+    hold_quiet = 0;
     segments = 0;
     case_name = "none";
 
