@@ -1,0 +1,86 @@
+# Flow settings of chiusi_ldpc, by stage
+
+# Platform
+set platform_dir $::env(PLATFORM_DIR)
+set threads $::env(FLOW_THREADS)
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set flavours {L R SL}
+set tap_master TAPCELL_ASAP7_75t_R
+set physical_cells {TAPCELL_ASAP7_75t_R}
+
+# Corners by name and Liberty tag; placement is timed at the slow one alone
+set corners {{slow SS}}
+
+# Floorplan: an L of 1.5:1 with its northeast quarter removed, sized for 46%
+set target_utilization 0.46
+set frozen_outline {}
+set aspect_ratio 1.5
+set core_margin 2.16
+set rf_module u_post_rf
+set rf_fence_size {45.0 50.0}
+set rf_fence_name rf_fence
+set macro_halo 2.0
+# Each posterior SRAM's 210 pins climb to M5 in the channel east of it; at
+# 5 um the router left pin-access faults there, at 10 um none.
+set posterior_channel 10.0
+set message_channel 3.0
+set short_row 14.0
+set tap_distance 25.0
+
+# Pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set pin_corner_avoidance 2.0
+set pin_depth 0.2
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.5 21.6 2.0}
+set m8_strap {1.6 2.0 10.8 2.0}
+set m9_strap {1.6 2.0 10.8 5.4}
+set sram_grid_halo 0.5
+set macro_m5_strap {0.12 0.072 2.16 0.6}
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# Scan
+set scan_chains 32
+set scan_chain_limit 350
+set scan_cell SDFHx1_ASAP7_75t
+set scan_enable_port scan_en
+
+# Placement and repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx* SDFL*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set place_seed 1
+# A bound of 450 ps on the register file's entry-to-capture paths during
+# placement took their longest way from 65 um to 42 um. At 250 ps the capture
+# registers moved so far from the check-node units that setup lost 90 ps.
+set rf_entry_cells u_post_rf.g_entry*
+set rf_capture_cells u_post_rf.g_read*
+set rf_placement_bound 450
+
+# Clock tree: the slow corner for setup, the fast one for hold as well. The
+# platform's clock wire of 51 ohm/um is replaced by M5, on which the tree runs.
+set cts_corners {{slow SS} {fast FF}}
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_wire_layer M5
+set cts_max_skew 30
+set setup_margin 10
+set hold_margin 10
+
+# Routing. Each flavour's cells need fill of their own implant.
+set layer_adjustment 0.25
+set fill_cells {}
+foreach flavour $flavours {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${fill}_ASAP7_75t_$flavour
+    }
+}

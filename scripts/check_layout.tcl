@@ -1,0 +1,428 @@
+# Floorplan, scan and target checks of chiusi_ldpc on one DEF, run by OpenROAD.
+# CHECK_DEF names the DEF, CHECK_STAGE is floorplan, global or placed, and
+# CHECK_REPORT the file that takes one line for each item. Exits 1 on a miss.
+
+# The specification's targets
+set utilization 0.46
+set utilization_tolerance 0.005
+set aspect_ratio 1.5
+set chains 32
+set chain_limit 350
+set slvt_share 0.35
+set rf_wire_limit 60.0
+set top_signal_layer M7
+set rf_storage u_post_rf.g_entry
+set rf_module u_post_rf
+set fence_name rf_fence
+
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_lef $platform_dir/lef/fakeregfile_64x64.lef
+read_def $::env(CHECK_DEF)
+set stage $::env(CHECK_STAGE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(CHECK_REPORT) a]
+set failures 0
+
+proc um {value} { expr {double($value) / $::dbu} }
+proc area_um2 {box} { expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]} }
+proc verdict {name ok text} {
+    set word [expr {$ok ? "PASS" : "FAIL"}]
+    puts $::report "$word $::stage $name: $text"
+    puts "$word $::stage $name: $text"
+    if {!$ok} { incr ::failures }
+}
+proc points {polygon} {
+    set found {}
+    set corners [$polygon getPoints]
+    for {set i 0} {$i < [$corners size]} {incr i} {
+        set point [$corners get $i]
+        set corner [list [$point getX] [$point getY]]
+        if {$corner ni $found} { lappend found $corner }
+    }
+    return $found
+}
+proc polygon_area {corners} {
+    set twice 0
+    foreach a $corners b [concat [lrange $corners 1 end] [lrange $corners 0 0]] {
+        set twice [expr {$twice + [lindex $a 0] * [lindex $b 1] - [lindex $b 0] * [lindex $a 1]}]
+    }
+    expr {abs($twice) / 2.0 / $::dbu / $::dbu}
+}
+proc physical {master} { regexp {^(TAPCELL|FILLER|DECAP)} [$master getName] }
+proc sequential {master} { regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName] }
+
+# Outline: the die is an L whose bounding box is 1.5 times as wide as it is
+# tall, with the northeast quarter missing to within a row and a site
+set die [points [$block getDieAreaPolygon]]
+set die_box [$block getDieArea]
+set width [um [$die_box dx]]
+set height [um [$die_box dy]]
+set xs [lsort -unique -integer [lmap point $die { lindex $point 0 }]]
+set ys [lsort -unique -integer [lmap point $die { lindex $point 1 }]]
+set shape_ok [expr {[llength $die] == 6 && [llength $xs] == 3 && [llength $ys] == 3}]
+if {$shape_ok} {
+    set notch_x [um [lindex $xs 1]]
+    set notch_y [um [lindex $ys 1]]
+    set missing 1
+    foreach point $die {
+        if {[lindex $point 0] == [lindex $xs 2] && [lindex $point 1] == [lindex $ys 2]} { set missing 0 }
+    }
+    set shape_ok [expr {$missing && abs($notch_x - $width / 2) <= 0.054 && abs($notch_y - $height / 2) <= 0.27
+                        && abs($width - $aspect_ratio * $height) <= 0.108}]
+}
+verdict outline $shape_ok [format "die %.3f x %.3f um, points %s" $width $height \
+    [lmap point $die { format "(%.3f %.3f)" [um [lindex $point 0]] [um [lindex $point 1]] }]]
+if {!$shape_ok} {
+    set notch_x $width
+    set notch_y $height
+}
+
+# The L core is the die less the margin that the rows keep from its west edge
+set row_box [$block getCoreArea]
+set margin [expr {[$row_box xMin] - [$die_box xMin]}]
+set core_x0 [expr {[$die_box xMin] + $margin}]
+set core_y0 [expr {[$die_box yMin] + $margin}]
+set core_x1 [expr {[$die_box xMax] - $margin}]
+set core_y1 [expr {[$die_box yMax] - $margin}]
+set core_notch_x [expr {[ord::microns_to_dbu $notch_x] - $margin}]
+set core_notch_y [expr {[ord::microns_to_dbu $notch_y] - $margin}]
+set core_area [polygon_area [list [list $core_x0 $core_y0] [list $core_x1 $core_y0] [list $core_x1 $core_notch_y] \
+    [list $core_notch_x $core_notch_y] [list $core_notch_x $core_y1] [list $core_x0 $core_y1]]]
+
+# Cell and macro area over the L core. At the floorplan it is the starting
+# utilization, which sets the outline; later it is reported only.
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [area_um2 [$inst getBBox]]}]
+    } elseif {![physical $master]} {
+        set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    }
+}
+set used [expr {($cell_area + $macro_area) / $core_area}]
+if {$stage eq "floorplan"} {
+    verdict utilization [expr {abs($used - $utilization) <= $utilization_tolerance}] \
+        [format "%.2f%% of the L core of %.1f um2 (target %.0f%%)" [expr {100 * $used}] $core_area [expr {100 * $utilization}]]
+} else {
+    verdict utilization 1 [format "%.2f%% of the L core of %.1f um2, taps left out" [expr {100 * $used}] $core_area]
+}
+
+# SLVT at most 35% of the cells
+if {$cells > 0} {
+    verdict slvt [expr {$slvt <= $slvt_share * $cells}] \
+        [format "%d of %d cells, %.1f%% (at most %.0f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_share}]]
+}
+
+# Macros: R0 or MY only, the posterior SRAMs with their pins to the east
+set macro_faults {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} {
+        lappend macro_faults "[$inst getName] $orient"
+    } elseif {[$master getName] eq "fakeregfile_128x64" && $orient ne "MY"} {
+        lappend macro_faults "[$inst getName] $orient, pins to the west"
+    }
+}
+verdict macros [expr {![llength $macro_faults]}] [expr {[llength $macro_faults] ? [join $macro_faults "; "] : "every macro R0 or MY, posterior SRAMs facing east"}]
+
+# Keep-outs: every cell within the L core, none on a macro or its halo, none
+# in the channels between macros that share rows, and the fence exclusive
+set core_rows {}
+set keepout_faults {}
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+set halo [expr {2.0 * $dbu}]
+set channels {}
+foreach a $macros {
+    foreach b $macros {
+        set ab [$a getBBox]
+        set bb [$b getBBox]
+        if {[$ab xMax] < [$bb xMin] && [$bb xMin] - [$ab xMax] < 14.0 * $dbu
+                && [$ab yMin] < [$bb yMax] && [$bb yMin] < [$ab yMax]} {
+            lappend channels [list [$ab xMax] [expr {max([$ab yMin], [$bb yMin])}] [$bb xMin] [expr {min([$ab yMax], [$bb yMax])}]]
+        }
+    }
+}
+proc inside_l {box} {
+    foreach corner [list [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMax]] [list [$box xMin] [$box yMax]] [list [$box xMax] [$box yMin]]] {
+        lassign $corner x y
+        if {$x < $::core_x0 || $x > $::core_x1 || $y < $::core_y0 || $y > $::core_y1} { return 0 }
+        if {$x > $::core_notch_x && $y > $::core_notch_y} { return 0 }
+    }
+    return 1
+}
+set region [$block findRegion $fence_name]
+set fence_box ""
+if {$region ne "NULL"} {
+    set fence_box [lindex [$region getBoundaries] 0]
+}
+set outside 0
+set on_macro 0
+set in_channel 0
+set fence_out 0
+set fence_in 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {![inside_l $box]} {
+        incr outside
+        if {[llength $keepout_faults] < 5} { lappend keepout_faults "[$inst getName] outside the L core" }
+    }
+    foreach macro $macros {
+        set mb [$macro getBBox]
+        if {[$box xMax] > [$mb xMin] - $halo && [$box xMin] < [$mb xMax] + $halo
+                && [$box yMax] > [$mb yMin] - $halo && [$box yMin] < [$mb yMax] + $halo && ![physical $master]} {
+            incr on_macro
+            if {[llength $keepout_faults] < 5} { lappend keepout_faults "[$inst getName] on [$macro getName] or its halo" }
+        }
+    }
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            incr in_channel
+            if {[llength $keepout_faults] < 5} { lappend keepout_faults "[$inst getName] in a macro channel" }
+        }
+    }
+    if {$fence_box ne "" && ![physical $master]} {
+        set group [$inst getGroup]
+        set member [expr {[string first "$rf_module." [$inst getName]] == 0 || ($group ne "NULL" && [$group getName] eq $fence_name)}]
+        set within [expr {[$box xMin] >= [$fence_box xMin] && [$box xMax] <= [$fence_box xMax]
+                          && [$box yMin] >= [$fence_box yMin] && [$box yMax] <= [$fence_box yMax]}]
+        set overlaps [expr {[$box xMax] > [$fence_box xMin] && [$box xMin] < [$fence_box xMax]
+                            && [$box yMax] > [$fence_box yMin] && [$box yMin] < [$fence_box yMax]}]
+        if {$member && !$within && $stage ne "floorplan"} {
+            incr fence_out
+            if {[llength $keepout_faults] < 5} { lappend keepout_faults "[$inst getName] outside the fence" }
+        } elseif {!$member && $overlaps && [$master getType] ne "CORE_WELLTAP"} {
+            incr fence_in
+            if {[llength $keepout_faults] < 5} { lappend keepout_faults "[$inst getName] in the fence" }
+        }
+    }
+}
+
+# Global placement is not legal yet, so keep-outs are judged on the floorplan and the placed design
+if {$stage ne "global"} {
+    set keepout_ok [expr {$outside + $on_macro + $in_channel + $fence_out + $fence_in == 0 && $fence_box ne ""}]
+    verdict keepouts $keepout_ok [format "%d cells outside the L core, %d on macros, %d in %d macro channels, %d fence cells outside it, %d others in it%s%s" \
+        $outside $on_macro $in_channel [llength $channels] $fence_out $fence_in [expr {$fence_box eq "" ? ", no fence $fence_name" : ""}] \
+        [expr {[llength $keepout_faults] ? ": [join $keepout_faults {; }]" : ""}]]
+}
+
+# Pin sides: the input stream on the notch's inner edge, the output stream on
+# the south edge, clock, reset and scan on the west edge
+set side_faults {}
+set pins 0
+set layer_faults {}
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            incr pins
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > $top_level} { lappend layer_faults "$name on [$layer getName]" }
+            set x0 [um [$box xMin]]
+            set x1 [um [$box xMax]]
+            set y0 [um [$box yMin]]
+            if {[string match in_* $name]} {
+                set ok [expr {abs($x1 - $notch_x) < 0.001 && $y0 >= $notch_y}]
+            } elseif {[string match out_* $name]} {
+                set ok [expr {abs($y0) < 0.001}]
+            } else {
+                set ok [expr {abs($x0) < 0.001}]
+            }
+            if {!$ok} { lappend side_faults [format "%s at (%.3f %.3f)" $name $x0 $y0] }
+        }
+    }
+}
+verdict pins [expr {$pins > 0 && ![llength $side_faults]}] \
+    [expr {[llength $side_faults] ? "[llength $side_faults] off their edge: [join [lrange $side_faults 0 4] {; }]" : "$pins signal pins on their edges"}]
+
+# Routing layers: pins and signal wires up to M7, and the flow set to route no higher
+set settings [open [file join [file dirname [info script]] .. flow settings.tcl]]
+set text [read $settings]
+close $settings
+set layer_settings [regexp -all -inline {set (?:signal|clock)_layers (M\d+)-(M\d+)} $text]
+if {![llength $layer_settings]} { lappend layer_faults "no signal_layers or clock_layers in flow/settings.tcl" }
+foreach {line low high} $layer_settings {
+    if {[[$tech findLayer $high] getRoutingLevel] > $top_level} { lappend layer_faults "flow/settings.tcl: $line" }
+}
+# Signal wires, read from the DEF's regular nets
+set def_file [open $::env(CHECK_DEF)]
+set def_text [read $def_file]
+close $def_file
+set nets_start [string first "\nNETS " $def_text]
+if {$nets_start >= 0} {
+    set nets_text [string range $def_text $nets_start [string first "\nEND NETS" $def_text $nets_start]]
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M\d+)} $nets_text] {
+        if {[[$tech findLayer $layer] getRoutingLevel] > $top_level && "wire on $layer" ni $layer_faults} {
+            lappend layer_faults "wire on $layer"
+        }
+    }
+}
+verdict layers [expr {![llength $layer_faults]}] \
+    [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] "; "] : "signals on $top_signal_layer and below"}]
+
+# Scan chains, traced from each scan_in through SI and QN to its scan_out.
+# Buffers, inverters and delay cells may stand between two links.
+proc scan_successor {net port} {
+    # The scan flip-flop whose SI the net reaches, and whether it reaches the port
+    set next ""
+    set ended 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} { set ended 1 }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                set next $inst
+            } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            }
+        }
+    }
+    list $next $ended
+}
+if {$stage eq "placed"} {
+    set scan_flops [lmap inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue }]
+    # scan_en reaches every SE through its buffer tree, not inverted
+    set enable_nets [dict create [[$block findBTerm scan_en] getNet] 0]
+    set pending [dict keys $enable_nets]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} continue
+            set parity [expr {[dict get $enable_nets $net] ^ [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]}]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $enable_nets [$out getNet]]} {
+                    dict set enable_nets [$out getNet] $parity
+                    lappend pending [$out getNet]
+                }
+            }
+        }
+    }
+    set loose_enable 0
+    foreach inst $scan_flops {
+        set net [[$inst findITerm SE] getNet]
+        if {$net eq "NULL" || ![dict exists $enable_nets $net] || [dict get $enable_nets $net]} { incr loose_enable }
+    }
+    set seen [dict create]
+    set chain_faults {}
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        set length 0
+        set ended 0
+        while {$net ne "NULL" && $length <= $chain_limit + 1} {
+            lassign [scan_successor $net "scan_out\[$chain\]"] next ended
+            if {$next eq ""} break
+            if {[dict exists $seen [$next getName]]} {
+                lappend chain_faults "chain $chain meets [$next getName] twice"
+                break
+            }
+            dict set seen [$next getName] $chain
+            incr length
+            set net [[$next findITerm QN] getNet]
+        }
+        lappend lengths $length
+        if {!$ended} { lappend chain_faults "chain $chain does not reach scan_out\[$chain\] after $length flip-flops" }
+        if {$length > $chain_limit} { lappend chain_faults "chain $chain has $length flip-flops" }
+    }
+    set unchained [expr {[llength $scan_flops] - [dict size $seen]}]
+    if {$unchained} { lappend chain_faults "$unchained scan flip-flops on no chain" }
+    if {$loose_enable} { lappend chain_faults "$loose_enable scan flip-flops with SE off scan_en" }
+    set plain [llength [lmap inst [$block getInsts] { if {[regexp {^DFFH} [[$inst getMaster] getName]]} { set inst } else continue }]]
+    verdict chains [expr {![llength $chain_faults] && [llength $scan_flops] > 0}] \
+        [format "%d scan flip-flops in %d chains of %d to %d (at most %d), %d other flip-flops%s" \
+            [llength $scan_flops] $chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $chain_limit $plain \
+            [expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 4] {; }]" : ""}]]
+}
+
+# Register file: the wire from every entry flip-flop to each capture flip-flop
+# that it reaches through logic, as the sum of pin-to-pin distances along the
+# path, at most 60 um. Each cell keeps the longest way on from it.
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+proc onward {driver} {
+    # Longest wire in dbu from this output pin to a capture flip-flop, and that flip-flop
+    set key [$driver getId]
+    if {[info exists ::longest($key)]} { return $::longest($key) }
+    set best [list -1 ""]
+    set net [$driver getNet]
+    if {$net ne "NULL"} {
+        lassign [pin_xy $driver] x y
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            lassign [pin_xy $sink] sx sy
+            set hop [expr {abs($sx - $x) + abs($sy - $y)}]
+            set inst [$sink getInst]
+            set master [$inst getMaster]
+            if {[sequential $master]} {
+                if {[regexp {^(SDF|DFF)} [$master getName]] && [[$sink getMTerm] getName] eq "D" && $hop > [lindex $best 0]} {
+                    set best [list $hop [$inst getName]]
+                }
+                continue
+            }
+            if {[$master isBlock]} continue
+            foreach out [$inst getITerms] {
+                if {![$out isOutputSignal]} continue
+                lassign [onward $out] rest end
+                if {$rest >= 0 && $hop + $rest > [lindex $best 0]} { set best [list [expr {$hop + $rest}] $end] }
+            }
+        }
+    }
+    set ::longest($key) $best
+    return $best
+}
+if {$stage eq "global"} {
+    set worst [list -1 "" ""]
+    set entries 0
+    set far 0
+    foreach inst [$block getInsts] {
+        if {[string first $rf_storage [$inst getName]] != 0 || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        incr entries
+        lassign [onward [$inst findITerm QN]] length end
+        if {$length > $rf_wire_limit * $dbu} { incr far }
+        if {$length > [lindex $worst 0]} { set worst [list $length [$inst getName] $end] }
+    }
+    verdict rf_wire [expr {$entries > 0 && $far == 0 && [lindex $worst 0] >= 0}] \
+        [format "%d entry flip-flops, %d over %.0f um; longest %.1f um from %s to %s" \
+            $entries $far $rf_wire_limit [um [lindex $worst 0]] [lindex $worst 1] [lindex $worst 2]]
+}
+
+close $report
+if {$failures} {
+    puts "$failures checks failed on $::env(CHECK_DEF)"
+    exit 1
+}
+exit 0
