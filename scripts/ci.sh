@@ -70,19 +70,19 @@ checks=lock,design,bench
 [ "$coverage" = on ] && checks=$checks,coverage
 step signoff 20m signoff run "$config" --only "$checks"
 
-# The project's own checks must each fail on a bad input
-step check-tests 10m make test
-
 # Flow through global placement, the equivalence of its netlists to the RTL,
-# the early sign-off and the floorplan, scan and target checks
+# the early sign-off, the floorplan, scan and target checks, and each of
+# those checks seen to fail on a spoiled copy of the placed design
 if step flow 50m make place; then
     step equivalence 30m make eq
     step early 15m signoff run "$config" --early "$placed_def"
     step targets 10m make check
+    step check-tests 10m make test
 else
     skipped equivalence "the flow failed"
     skipped early "the flow failed"
     skipped targets "the flow failed"
+    skipped check-tests "the flow failed"
 fi
 
 echo "$passed passed, $failed failed"
