@@ -8,7 +8,8 @@ area is the placed cell area in um2. A figure on an SRAM path is an estimate,
 because the SRAMs have only a typical timing model. A run that decided
 something also has a short record of its own in this folder.
 
-===  ======  =============  ===  ===  ====  ========  =========  ====
-run  commit  stage reached  WNS  TNS  hold  overflow  DRC count  area
-===  ======  =============  ===  ===  ====  ========  =========  ====
-===  ======  =============  ===  ===  ====  ========  =========  ====
+===  =======  ===============  =========  =========  ========  ========  =========  =====
+run  commit   stage reached    WNS (ps)   TNS (ps)   hold      overflow  DRC count  area
+===  =======  ===============  =========  =========  ========  ========  =========  =====
+01   dcbaf6b  legal placement  -23.0      -71.0      ideal     none      not run    9,038
+===  =======  ===============  =========  =========  ========  ========  =========  =====
