@@ -357,28 +357,88 @@ Budgets
 -------
 
 Full scan in 32 chains of at most 350 flops caps the design at 11,200 flops,
-and the plan keeps 3% of that free (10,900).
+and the plan keeps 3% of that free (10,900). The table gives the count of the
+first synthesis (runs, run 01).
 
-=================================================  ======
-group                                              flops
-=================================================  ======
-register file, 16 x 112                            1,792
-read capture, 4 x 112                              448
-extrinsic buffers, 16 units x 32 x 8               4,096
-Q registers, 16 units x 4 x 8                      512
-running minimum sets, 16 x 2 x 14                  448
-staged minimum words and signs, 16 x (2 x 13 + 8)  544
-write-back registers, 16 units x 6 x 7             672
-hard-decision window, 5 x 128                      640
-unpacker, output queue, controller, reset tree     about 1,200
-total                                              about 10,350
-=================================================  ======
+=====================================================  ======
+group                                                  flops
+=====================================================  ======
+register file, 16 x 112                                1,792
+read capture, 4 x 112                                  448
+extrinsic buffers, 16 units x 32 x 8                   4,096
+Q registers, 16 units x 4 x 8                          512
+M stage control, 16 units x 12                         192
+running minimum sets, 16 x 2 x 14                      448
+staged minimum words and signs, 16 x (2 x 13 + 8)      544
+write-back registers, 16 units x 6 x 7                 672
+hard-decision window, 5 x 128                          640
+controller, other state                                317
+unpacker (skid buffer 182)                             231
+output queue and output stage                          341
+reset synchronizer and tree                            9
+total                                                  10,241
+=====================================================  ======
 
-The first synthesis corrects this table with counted figures.
+Floorplan
+---------
 
-The outline follows from 46% utilization (cell area with scan flops, plus
-macro area, over the L-shaped core). The macros take 4 x 8.36 x 33.6 plus
-2 x 8.36 x 28.0 = 1,592 um2.
+The outline follows from 46% utilization: cell area with every flop counted
+as its scan twin, plus macro area, over the L-shaped core. The first synthesis
+gives 7,120 um2 of cells, and the macros take 4 x 8.36 x 33.6 plus
+2 x 8.36 x 28.0 = 1,592 um2, so the L core must be 18,940 um2. The die is a
+bounding box W x H with W = 1.5 H and its northeast quarter removed for the
+frame distributor, and the core keeps a margin m = 2.16 um on every edge, the
+notch's included. The L core then has the area 1.125 H^2 - 5 m H + 4 m^2,
+which gives H = 134.46 um and W = 201.69 um after rounding to rows and sites,
+with the notch's corner at (100.872, 67.230) um and 18,908 um2 of L core
+(46.1% used). The outline is a real six-point die, so the notch needs no
+blockage.
+
+=====================  ======================================================
+object                 place
+=====================  ======================================================
+register-file fence    45 x 50 um at the inner corner of the L, across
+                       y = H/2, ending at the notch's edge; it holds the
+                       entries, read multiplexers, shifters and capture
+                       registers
+posterior SRAMs        upright in a row under the north edge of the west
+                       quarter, mirrored (MY) so that their M4 pins face
+                       east, with a 10 um channel kept free after each
+message SRAMs          either side of the fence's southern half, facing it
+check-node units       west and east of the fence in the southern half,
+                       placed by the timing-driven placer
+input pins             M4, along the notch's inner edge above the fence
+output pins            south edge
+clock, reset, scan     west edge, below the posterior SRAMs
+=====================  ======================================================
+
+The register-file rule is that routed wire from any entry flop to its capture
+flop is at most 60 um. The fence's diagonal is 67 um, so the placer alone
+left 69 entry flops over the limit. During timing-driven placement only, the
+flow bounds the entry-to-capture paths at 450 ps, which brings the longest
+wire to about 42 um, and removes the bound before repair.
+
+Power grid
+----------
+
+M1 and M2 carry the followpins, M5 and M6 the straps, and M8 and M9 a mesh of
+1.6 um straps on a 10.8 um pitch, with M7 strap pairs every 21.6 um only to
+join M6 to M8. Each SRAM has its own M5 straps over its M4 rails, joined to
+the M6 straps. Signals route on M1 to M7. Sign-off feeds each rail at bump
+sites on M9, 50 um apart for each rail and staggered between VDD and VSS.
+Static drop must stay within 2% of the supply on each rail, with 1.5 mW for
+each SRAM.
+
+Scan
+----
+
+After the floorplan every flop but the synchronizer's two becomes the kit's
+``SDFHx1``, whose scan enable is ``scan_en``. After a first global placement
+the flops are sorted from south to north into 32 bands of equal count, and
+each chain runs east along the lower half of its band and back west along the
+upper half, so that ``scan_in`` and ``scan_out`` both sit on the west edge.
+``SDFHx1`` has only an inverted output, so a chain inverts at every link. The
+first placement gives 32 chains of 319 or 320 flops.
 
 Resets
 ------
@@ -396,7 +456,12 @@ Clocks, modes and gating
 ------------------------
 
 There is one clock, ``clk``. Mode ``func`` runs it at 941.176 ps and mode
-``shift`` at 10 ns with ``scan_en`` at 1. Clock gates use the kit's ICG cell
+``shift`` at 10 ns with ``scan_en`` at 1. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in both, and timing takes 5% OCV on cells and nets. The
+SRAMs have a typical view only, so the constraints derate them by 10% early
+and 40% late, and every figure on an SRAM path is an estimate. Synthesis
+picks the threshold of each cell from LVT, RVT and SLVT; most cells come out
+RVT, and SLVT stays far under the limit of 35%. Clock gates use the kit's ICG cell
 behind ``ldpc_clock_gate``, whose test enable is ``scan_en``: one per
 register-file entry, one per buffer entry group, and more inferred by
 synthesis.

@@ -73,6 +73,16 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_wire_layer M5
 set cts_max_skew 30
+# Sign-off holds every clock pin to 60 ps at the typical corner, and the tree is
+# built to meet that at the slow one.
+set cts_max_sink_slew 60
+set cts_max_slew 45
+set clock_pin_slew_limit 60
+set sram_clock_pin_names {rclk wclk}
+set sram_clock_buffer BUFx12_ASAP7_75t_R
+set sram_clock_rule sram_clock
+set sram_clock_width {M2:M7 *2}
+set sram_clock_spacing {M2:M7 *2}
 set setup_margin 10
 set hold_margin 10
 
