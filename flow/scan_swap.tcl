@@ -28,3 +28,38 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "scan: $swapped flip-flops swapped for $scan_cell"
+
+# Clock gates that synthesis inferred come with their test enable tied low.
+# In shift mode their registers would get no clock, so every gate's SE goes
+# to scan_en, and a tie cell left without loads goes away.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+    if {$net ne "NULL"} { lappend ties $net }
+}
+set removed 0
+foreach net [lsort -unique $ties] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+    foreach driver $drivers {
+        odb::dbInst_destroy $driver
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan: $gates clock gates moved to $scan_enable_port, $removed tie cells removed"
