@@ -168,7 +168,7 @@ pictures: $(FLOW)/pictures/floorplan.png $(FLOW)/pictures/place.png $(FLOW)/pict
 
 $(FLOW)/pictures/%.png: $(FLOW)/%.def flow/picture.tcl flow/settings.tcl
 	mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(THREADS) PICTURE_DEF=$< PICTURE_STEM=$(basename $@) PICTURE_HEAT=1 \
+	env QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(THREADS) PICTURE_DEF=$< PICTURE_STEM=$(basename $@) PICTURE_HEAT=1 PICTURE_ROUTES=1 \
 		timeout 600 openroad -gui -no_init flow/picture.tcl < /dev/null > $(FLOW)/logs/picture_$*.log 2>&1
 	test -s $@
 

@@ -34,12 +34,13 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
     -max_sink_slew $cts_max_sink_slew -max_slew $cts_max_slew
 
-# Each SRAM hangs on a buffer of its own, fed from the same net as the nearest
-# leaf buffer of the register tree, so that it sees the registers' arrival.
-# The clock pins lie at the top of the macro, over 30 um from the nearest row
-# for most of them, and take 50 fF, so the buffer is large, stands in the row
-# nearest the pins, and drives them over wide wire. Leaf buffers are those that drive register clock pins;
-# only those with no clock gate above them serve.
+# Each SRAM clock pin hangs on a BUFx12 of its own, fed from the same net as
+# the nearest leaf buffer of the register tree, so that the SRAM sees the
+# registers' arrival. The pins lie at the top of the macro, over 30 um from
+# the nearest row for most of them, and take 25 fF each; one buffer for both
+# pins of a macro gave 70 ps at the typical corner. Leaf buffers are those
+# that drive register clock pins, and only those with no clock gate above
+# them serve.
 proc drives_registers {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {
@@ -91,7 +92,6 @@ proc nearest_row_point {x y width} {
     }
     return $point
 }
-create_ndr -name $sram_clock_rule -width $sram_clock_width -spacing $sram_clock_spacing
 
 set sram_index 0
 dict for {inst pins} $sram_clock_pins {
@@ -109,19 +109,18 @@ dict for {inst pins} $sram_clock_pins {
         }
     }
     set feed [[$nearest findITerm A] getNet]
-    set name sram_clock_[incr sram_index]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
     foreach iterm $pins {
+        set name sram_clock_[incr sram_index]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_buffer]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
         $iterm connect $net
+        $buffer setLocation {*}[nearest_row_point $pin_x $pin_y [[$buffer getMaster] getWidth]]
+        $buffer setPlacementStatus PLACED
+        puts "[$inst getName]/[[$iterm getMTerm] getName]: clock from ${name}_buffer on [$feed getName], beside leaf [$nearest getName] [format %.1f [ord::dbu_to_microns $best]] um away"
     }
-    $buffer setLocation {*}[nearest_row_point $pin_x $pin_y [[$buffer getMaster] getWidth]]
-    $buffer setPlacementStatus PLACED
-    assign_ndr -ndr $sram_clock_rule -net $name
-    puts "[$inst getName]: clock from ${name}_buffer on [$feed getName], beside leaf [$nearest getName] [format %.1f [ord::dbu_to_microns $best]] um away"
 }
 detailed_placement
 

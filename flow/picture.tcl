@@ -36,6 +36,15 @@ gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible true
 save_image -area $area -width $width ${stem}_grid.png
 
+# Signal routes
+if {[info exists ::env(PICTURE_ROUTES)]} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    save_image -area $area -width $width ${stem}_routes.png
+}
+
 # Density and estimated congestion
 if {[info exists ::env(PICTURE_HEAT)]} {
     gui::set_display_controls "Nets/*" visible false

@@ -39,11 +39,18 @@ set pin_depth 0.2
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.5 21.6 2.0}
-set m8_strap {1.6 2.0 10.8 2.0}
-set m9_strap {1.6 2.0 10.8 5.4}
+# Sign-off feeds the grid at bumps 50 um apart on each rail. With 1.6 um
+# straps on a 10.8 um pitch the drop was 7.9% on VSS, 2.3% on average, and
+# 3.1% even with a feed on every M9 strap every 10 um. M8 and M9 now take
+# straps of their maximum width on a 6 um pitch, and M7 joins M6 to M8
+# twice as often.
+set m7_strap {0.544 0.5 10.8 2.0}
+set m8_strap {2.0 1.0 6.0 1.0}
+set m9_strap {2.0 1.0 6.0 3.0}
 set sram_grid_halo 0.5
-set macro_m5_strap {0.12 0.072 2.16 0.6}
+# Each SRAM draws about 7 mW in sign-off (its Liberty and 1.5 mW), so its
+# own straps stand twice as close as the core's.
+set macro_m5_strap {0.12 0.072 1.08 0.3}
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 
@@ -80,9 +87,6 @@ set cts_max_slew 45
 set clock_pin_slew_limit 60
 set sram_clock_pin_names {rclk wclk}
 set sram_clock_buffer BUFx12_ASAP7_75t_R
-set sram_clock_rule sram_clock
-set sram_clock_width {M2:M7 *2}
-set sram_clock_spacing {M2:M7 *2}
 set setup_margin 10
 set hold_margin 10
 

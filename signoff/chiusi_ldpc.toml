@@ -42,17 +42,34 @@ modes = ["shift"]
 reason = "the synchronizer stages stay off the scan chains, so in shift too the raw reset reaches only them"
 
 # Activity from the clean back-to-back frames, not from the held-output run of the same case.
-# Each rail is fed at bump sites on a 50 um grid, VSS's offset by 25 um in x
-# and y from VDD's, so that the two alternate. A bump is a 16 um pad, which
-# covers one or two of its rail's M9 straps, and feeds each of them at three
-# points 6 um apart under it. Sites whose pad would leave the L are dropped.
+# Each rail is fed at bump sites on a 50 um grid, VDD's offset by 25 um in x
+# and y from VSS's, so that the two alternate. VSS's grid starts at
+# (12.5, 17) um, which puts a VSS bump on the posterior SRAMs' row; of the
+# grids tried this gave the lowest drop on the worse rail. A bump is a 16 um
+# pad, which covers two or three of its rail's M9 straps (6 um pitch), and
+# feeds each at four points 4 um apart under it. Sites whose pad would leave
+# the L are dropped.
 [power]
 workload = "case=workload,figure"
-sources.VDD = [["M9", 21.96, 19], ["M9", 21.96, 25], ["M9", 21.96, 31], ["M9", 21.96, 69], ["M9", 21.96, 75], ["M9", 21.96, 81],
-               ["M9", 21.96, 119], ["M9", 21.96, 125], ["M9", 21.96, 131], ["M9", 75.96, 19], ["M9", 75.96, 25], ["M9", 75.96, 31],
-               ["M9", 75.96, 69], ["M9", 75.96, 75], ["M9", 75.96, 81], ["M9", 75.96, 119], ["M9", 75.96, 125], ["M9", 75.96, 131],
-               ["M9", 119.16, 19], ["M9", 119.16, 25], ["M9", 119.16, 31], ["M9", 129.96, 19], ["M9", 129.96, 25], ["M9", 129.96, 31],
-               ["M9", 173.16, 19], ["M9", 173.16, 25], ["M9", 173.16, 31]]
-sources.VSS = [["M9", 50.76, 44], ["M9", 50.76, 50], ["M9", 50.76, 56], ["M9", 50.76, 94], ["M9", 50.76, 100], ["M9", 50.76, 106],
-               ["M9", 93.96, 44], ["M9", 93.96, 50], ["M9", 93.96, 56], ["M9", 104.76, 44], ["M9", 104.76, 50], ["M9", 104.76, 56],
-               ["M9", 93.96, 94], ["M9", 93.96, 100], ["M9", 93.96, 106], ["M9", 147.96, 44], ["M9", 147.96, 50], ["M9", 147.96, 56]]
+sources.VDD = [["M9", 32.16, 36], ["M9", 32.16, 40], ["M9", 32.16, 44], ["M9", 32.16, 48], ["M9", 38.16, 36], ["M9", 38.16, 40],
+               ["M9", 38.16, 44], ["M9", 38.16, 48], ["M9", 44.16, 36], ["M9", 44.16, 40], ["M9", 44.16, 44], ["M9", 44.16, 48],
+               ["M9", 32.16, 86], ["M9", 32.16, 90], ["M9", 32.16, 94], ["M9", 32.16, 98], ["M9", 38.16, 86], ["M9", 38.16, 90],
+               ["M9", 38.16, 94], ["M9", 38.16, 98], ["M9", 44.16, 86], ["M9", 44.16, 90], ["M9", 44.16, 94], ["M9", 44.16, 98],
+               ["M9", 86.16, 36], ["M9", 86.16, 40], ["M9", 86.16, 44], ["M9", 86.16, 48], ["M9", 92.16, 36], ["M9", 92.16, 40],
+               ["M9", 92.16, 44], ["M9", 92.16, 48], ["M9", 86.16, 86], ["M9", 86.16, 90], ["M9", 86.16, 94], ["M9", 86.16, 98],
+               ["M9", 92.16, 86], ["M9", 92.16, 90], ["M9", 92.16, 94], ["M9", 92.16, 98], ["M9", 134.16, 36], ["M9", 134.16, 40],
+               ["M9", 134.16, 44], ["M9", 134.16, 48], ["M9", 140.16, 36], ["M9", 140.16, 40], ["M9", 140.16, 44], ["M9", 140.16, 48],
+               ["M9", 182.16, 36], ["M9", 182.16, 40], ["M9", 182.16, 44], ["M9", 182.16, 48], ["M9", 188.16, 36], ["M9", 188.16, 40],
+               ["M9", 188.16, 44], ["M9", 188.16, 48], ["M9", 194.16, 36], ["M9", 194.16, 40], ["M9", 194.16, 44], ["M9", 194.16, 48]]
+sources.VSS = [["M9", 11.16, 11], ["M9", 11.16, 15], ["M9", 11.16, 19], ["M9", 11.16, 23], ["M9", 17.16, 11], ["M9", 17.16, 15],
+               ["M9", 17.16, 19], ["M9", 17.16, 23], ["M9", 11.16, 61], ["M9", 11.16, 65], ["M9", 11.16, 69], ["M9", 11.16, 73],
+               ["M9", 17.16, 61], ["M9", 17.16, 65], ["M9", 17.16, 69], ["M9", 17.16, 73], ["M9", 11.16, 111], ["M9", 11.16, 115],
+               ["M9", 11.16, 119], ["M9", 11.16, 123], ["M9", 17.16, 111], ["M9", 17.16, 115], ["M9", 17.16, 119], ["M9", 17.16, 123],
+               ["M9", 59.16, 11], ["M9", 59.16, 15], ["M9", 59.16, 19], ["M9", 59.16, 23], ["M9", 65.16, 11], ["M9", 65.16, 15],
+               ["M9", 65.16, 19], ["M9", 65.16, 23], ["M9", 59.16, 61], ["M9", 59.16, 65], ["M9", 59.16, 69], ["M9", 59.16, 73],
+               ["M9", 65.16, 61], ["M9", 65.16, 65], ["M9", 65.16, 69], ["M9", 65.16, 73], ["M9", 59.16, 111], ["M9", 59.16, 115],
+               ["M9", 59.16, 119], ["M9", 59.16, 123], ["M9", 65.16, 111], ["M9", 65.16, 115], ["M9", 65.16, 119], ["M9", 65.16, 123],
+               ["M9", 107.16, 11], ["M9", 107.16, 15], ["M9", 107.16, 19], ["M9", 107.16, 23], ["M9", 113.16, 11], ["M9", 113.16, 15],
+               ["M9", 113.16, 19], ["M9", 113.16, 23], ["M9", 119.16, 11], ["M9", 119.16, 15], ["M9", 119.16, 19], ["M9", 119.16, 23],
+               ["M9", 161.16, 11], ["M9", 161.16, 15], ["M9", 161.16, 19], ["M9", 161.16, 23], ["M9", 167.16, 11], ["M9", 167.16, 15],
+               ["M9", 167.16, 19], ["M9", 167.16, 23]]
