@@ -17,7 +17,7 @@ run  commit       stage reached     WNS (ps)    TNS (ps)    hold        overflow
 04   uncommitted  eco               +34.1       0           +10.1       0         186 router  9,470
 05   uncommitted  eco               +45.8       0           +10.2       0         186 router  9,493
 06   uncommitted  eco               +20.6       0           +10.3       0         186 router  not kept
-07   uncommitted  sign-off (whole)  +38.9       0           +9.8        0         0           9,450
+07   6c8a175      sign-off (whole)  +38.9       0           +9.8        0         0           9,450
 ===  ===========  ================  ==========  ==========  ==========  ========  ==========  =====
 
 From run 02 on, overflow counts gcell edges over their real capacity at the
