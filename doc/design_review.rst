@@ -9,8 +9,9 @@ that has a fix. Rows S1 to S3 are cases that a second reading of the plan
 found, and which the specification now settles.
 
 The last column names the bench runs, by their leading plusargs, and the RTL
-assertions that cover a row. "Planned" marks a run or script that does not
-exist yet. Naming a run here says what it covers, not that it has passed.
+assertions that cover a row, and the runs records in ``runs/`` where a
+layout run covers it. Naming a bench run here says what it covers; all of
+them pass on commit 6c8a175.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +37,9 @@ exist yet. Naming a run here says what it covers, not that it has passed.
        of an 8-cycle layer (the specification, sections Stages and Steady
        state).
      - RTL assertions ``write_back_deadline`` and ``one_store_word``. Bench
-       run ``case=workload,figure`` and its cycles per position. Placed
-       timing of the read-to-write-back loop (planned).
+       run ``case=workload,figure`` and its cycles per position. Placed and routed timing of the
+       read-to-write-back loop: every stage meets at SS in sign-off, worst
+       setup slack +38.9 ps over all paths (runs, run 07).
    * - R2
      - At the turnarounds T, T+1, T and A+1, A, A+1, the third layer reads
        back from the store the position that the first layer evicted. In the
@@ -128,8 +130,9 @@ exist yet. Naming a run here says what it covers, not that it has passed.
        values live in each cycle and keeps 3% of the scan capacity free (the
        specification, section Budgets). The first synthesis replaces the
        estimate with a count.
-     - Flop count of the first synthesis in the runs table (planned). The
-       scan check script on chain count and length (planned).
+     - Flop count of the first synthesis, 10,241 (runs, run 01). The layout
+       check on chain count and length (32 chains of 319 to 320) and the scan
+       shift simulation of the final netlist (runs, run 07).
    * - R10
      - With the register file at the centre and no register before the
        check-node units, each register-file flop was captured in units 0 and
@@ -140,8 +143,10 @@ exist yet. Naming a run here says what it covers, not that it has passed.
        fence, about 45 by 50 um at the inner corner of the L and across
        y = H/2. The message SRAMs flank it, and the units' first stages lie
        nearest to it.
-     - Register-file wire-length script at global placement and on the
-       routed database (planned).
+     - Register-file wire-length script at global placement (42.2 um, run 01)
+       and on the routed database (run 07: 51.6 um along the driver-to-sink
+       route, but 80.9 um on 4 flops when each net's whole route counts,
+       because their outputs also carry scan links out of the fence; open).
    * - R11
      - The locked cell count of 100,000 was read as three times the required
        size, because the size check allows 1.5 times the setting.
@@ -150,8 +155,8 @@ exist yet. Naming a run here says what it covers, not that it has passed.
        twice the planned size, since synthesis settings alone move the count
        by half. The planned size stays about 50,000 placed cells, and the
        README reports placed cells against it.
-     - Cell counts at each synthesis and placement in the runs table and the
-       README (planned).
+     - Cell counts in the runs records and the README: 38,946 synthesized
+       (run 01), 45,202 placed (run 07).
    * - R12
      - The SRAMs have only a typical timing view, a flat 218 ps read. Sign-off
        adds 10% for that, giving 240 ps, while the kit's flip-flops are 1.40
@@ -160,8 +165,9 @@ exist yet. Naming a run here says what it covers, not that it has passed.
      - minor
      - The constraints derate the SRAMs by 10% early and 40% late, and every
        figure on an SRAM path is marked as an estimate.
-     - Placed and routed timing of the store-to-capture path under that
-       derate (planned).
+     - Sign-off's slack check under that derate covers the store-to-capture
+       paths, and every path meets at SS with at least +38.9 ps (run 07, an
+       estimate since it rests on the typical view).
    * - R13
      - Three edges a cycle are allowed by the requirements, but give a
        10-cycle layer and about 40 cycles a position before the frame ends,
