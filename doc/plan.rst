@@ -418,6 +418,15 @@ left 69 entry flops over the limit. During timing-driven placement only, the
 flow bounds the entry-to-capture paths at 450 ps, which brings the longest
 wire to about 42 um, and removes the bound before repair.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit a7040b2 on, together with this outline:
+a bounding box of 201.690 x 134.460 um (27,119 um2) with the notch's corner
+at (100.872, 67.230) um, fixed in the flow's settings. A later RTL change
+needs a reason from a report, a review or a failing test, and the design's
+coverage is checked on every landing from here on.
+
 Power grid
 ----------
 

@@ -15,7 +15,8 @@ set corners {{slow SS}}
 
 # Floorplan: an L of 1.5:1 with its northeast quarter removed, sized for 46%
 set target_utilization 0.46
-set frozen_outline {}
+# Fixed at RTL freeze from the first synthesis (runs, run 01)
+set frozen_outline {201.690 134.460 100.872 67.230}
 set aspect_ratio 1.5
 set core_margin 2.16
 set rf_module u_post_rf

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 # Mutants run since the bench first passed; coverage joins at RTL freeze
 mutants=on
-coverage=off
+coverage=on
 
 config=signoff/chiusi_ldpc.toml
 placed_def=build/flow/2_3_place.def
@@ -68,7 +68,7 @@ skipped() {
 checks=lock,design,bench
 [ "$mutants" = on ] && checks=$checks,mutants
 [ "$coverage" = on ] && checks=$checks,coverage
-step signoff 20m signoff run "$config" --only "$checks"
+step signoff 40m signoff run "$config" --only "$checks"
 
 # Flow through global placement, the equivalence of its netlists to the RTL,
 # the early sign-off, the floorplan, scan and target checks, and each of
