@@ -18,6 +18,7 @@ run  commit       stage reached     WNS (ps)    TNS (ps)    hold        overflow
 05   uncommitted  eco               +45.8       0           +10.2       0         186 router  9,493
 06   uncommitted  eco               +20.6       0           +10.3       0         186 router  not kept
 07   6c8a175      sign-off (whole)  +38.9       0           +9.8        0         0           9,450
+08   750460a      sign-off, record  +38.9       0           +9.8        0         0           9,450
 ===  ===========  ================  ==========  ==========  ==========  ========  ==========  =====
 
 From run 02 on, overflow counts gcell edges over their real capacity at the
@@ -32,3 +33,9 @@ layout timed on extracted wires, run 05 gives each SRAM clock pin a buffer
 of its own, run 06 adds the wider M8 and M9 mesh and the denser M7, and run
 07 the denser SRAM straps and the moved bump grid. Their records are
 02-clock-tree.rst, 03-route-eco.rst, 04-power-grid.rst and 05-signoff.rst.
+
+Run 08 is sign-off run again on run 07's layout with ``--record``, which
+wrote ``runs/signoff.csv``. Its figures equal run 07's; its verdict was FAIL
+only because the pending list still held the row for the missing record,
+which is now removed, so the open items are the static drop and the
+register file's wire rule.
