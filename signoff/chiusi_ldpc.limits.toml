@@ -73,3 +73,9 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_cycles_per_position"
 max = 40.0
+
+# Outline fixed at RTL freeze from 46% starting utilization of the L core:
+# a bounding box of 201.690 x 134.460 um (27,119.24 um2) without its northeast quarter
+[[goal]]
+figure = "die_area_um2"
+max = 27120.0
