@@ -280,8 +280,11 @@ the whole block.
      - after ``rst_n`` rises
    * - ``in_ready``
      - low, falling with ``rst_n`` without waiting for a clock edge
-     - high within 8 cycles, unless a case of section Back-pressure holds it
-       low
+     - low at the first five rising edges after ``rst_n`` rises, and high at
+       the sixth, unless a case of section Back-pressure holds it low, so the
+       first input beat can be taken at the sixth edge. The six edges are the
+       synchronizer's two stages, the reset tree's two levels, the register
+       that drives ``in_ready``, and the transfer itself.
    * - ``out_valid``
      - low, falling with ``rst_n`` without waiting for a clock edge
      - low until the first position of a frame sent after the reset retires

@@ -10,7 +10,10 @@ module chiusi_ldpc_tb;
   localparam int POSITION_BEATS = 8;
   localparam int RESET_CYCLES = 4;
   localparam int SYNC_STAGES = 2;
-  localparam int READY_CYCLES = 8;
+  localparam int TREE_LEVELS = 2;
+  localparam int FIRST_ACCEPT = SYNC_STAGES + TREE_LEVELS + 2;
+  localparam int MID_EDGES = 64;
+  localparam int MID_WINDOW = 32;
   localparam int IDLE_LIMIT = 5000;
   localparam real POSITION_LIMIT = 40.0;
   localparam int STORE_SLOTS = 32;
@@ -133,7 +136,7 @@ module chiusi_ldpc_tb;
   bit reset_request;
   int reset_edges;
   int since_release;
-  bit ready_seen;
+  longint release_cycle;
   bit input_since_reset;
   bit outputs_quiet;
   int resets;
@@ -146,12 +149,14 @@ module chiusi_ldpc_tb;
   int longest_idle;
 
   bit trigger_armed;
-  bit trigger_on_input;
   bit trigger_hit;
   int trigger_count;
   int trigger_delay;
   int segment_in_taken;
   int segment_out_taken;
+  int segment_busy_edges;
+  longint last_input_cycle;
+  longint last_output_cycle;
   int cut_beats;
   int cut_segments;
 
@@ -435,6 +440,7 @@ module chiusi_ldpc_tb;
     out_end = out_start[index + 1];
     segment_in_taken = 0;
     segment_out_taken = 0;
+    segment_busy_edges = 0;
     beat_now = offered_beat(in_list[in_next]);
     offering = 1;
     gap = 0;
@@ -443,14 +449,11 @@ module chiusi_ldpc_tb;
     settling = 0;
     trigger_armed = 0;
     trigger_hit = 0;
+    // A mid-traffic reset counts the edges that move an input and an output beat together
     if (reset_mode == "mid" && index < segments - 1) begin
       trigger_armed = 1;
-      trigger_on_input = pick(STREAM_RESET, 0, 1) == 1;
-      if (in_end - in_next < 2) trigger_on_input = 0;
-      if (out_end - out_next < 2) trigger_on_input = 1;
-      trigger_count = trigger_on_input ? pick(STREAM_RESET, 1, in_end - in_next - 1)
-                                       : pick(STREAM_RESET, 1, out_end - out_next - 1);
-      trigger_delay = pick(STREAM_RESET, 0, 31);
+      trigger_count = pick(STREAM_RESET, 1, MID_EDGES);
+      trigger_delay = pick(STREAM_RESET, 0, MID_WINDOW - 1);
     end
   endtask
 
@@ -464,16 +467,20 @@ module chiusi_ldpc_tb;
         rst_n = 1'b1;
         in_reset = 0;
         since_release = 0;
-        ready_seen = 0;
+        release_cycle = cycle;
       end
     end else if (reset_request) begin
       reset_request = 0;
       if (segment >= 0 && out_next < out_end) begin
         cut_segments++;
         cut_beats += out_end - out_next;
-        $display("reset at cycle %0d cuts segment %0d after %0d input and %0d output beats",
-                 cycle, segment, segment_in_taken, segment_out_taken);
+        $display("reset at cycle %0d cuts segment %0d after %0d input and %0d output beats, the last ones %0d and %0d cycles before",
+                 cycle, segment, segment_in_taken, segment_out_taken, cycle - last_input_cycle, cycle - last_output_cycle);
       end
+      if (reset_mode == "mid" && segment >= 0 && (segment_in_taken == 0 || segment_out_taken == 0 ||
+          cycle - last_input_cycle > longint'(MID_WINDOW) || cycle - last_output_cycle > longint'(MID_WINDOW)))
+        fail($sformatf("reset of segment %0d not in mid-traffic: %0d input and %0d output beats, the last ones %0d and %0d cycles before",
+                       segment, segment_in_taken, segment_out_taken, cycle - last_input_cycle, cycle - last_output_cycle));
       start_segment(segment + 1);
       rst_n = 1'b0;
       in_reset = 1;
@@ -516,9 +523,9 @@ module chiusi_ldpc_tb;
       end
     end
 
-    // Ready is held high through a reset to turn a stray out_valid into a transfer.
-    // The beats of an open frame are never taken
-    if (in_reset) out_ready = 1'b1;
+    // Ready is held high through a reset and the cycle after it to turn a stray out_valid
+    // into a transfer. The beats of an open frame are never taken
+    if (in_reset || since_release == 0) out_ready = 1'b1;
     else if (out_next >= out_end && open_frame[segment]) out_ready = 1'b0;
     else if (hold_active) out_ready = 1'b0;
     else out_ready = next_ready();
@@ -578,11 +585,11 @@ module chiusi_ldpc_tb;
         fail($sformatf("in_ready %b out_valid %b while rst_n is low", in_ready, out_valid));
     end else if (!in_reset) begin
       since_release++;
-      if (since_release <= SYNC_STAGES && in_ready !== 1'b0)
-        fail($sformatf("in_ready high %0d cycles after rst_n rose, before the reset synchronizer released", since_release));
-      if (in_ready === 1'b1) ready_seen = 1;
-      if (!ready_seen && since_release >= READY_CYCLES)
-        fail($sformatf("in_ready still low %0d cycles after rst_n rose", READY_CYCLES));
+      if (!input_since_reset && since_release < FIRST_ACCEPT && in_ready !== 1'b0)
+        fail($sformatf("in_ready high at rising edge %0d after rst_n rose, while the block is still in reset", since_release));
+      if (!input_since_reset && since_release == FIRST_ACCEPT && (in_valid !== 1'b1 || in_ready !== 1'b1))
+        fail($sformatf("first input beat after the reset not taken at rising edge %0d after rst_n rose: in_valid %b in_ready %b",
+                       FIRST_ACCEPT, in_valid, in_ready));
       if (!input_since_reset && out_valid === 1'b1)
         fail("out_valid high after a reset before any input beat was taken");
       if (out_valid === 1'b1) outputs_quiet = 0;
@@ -632,6 +639,7 @@ module chiusi_ldpc_tb;
       if (beat[24]) unconverged_beats++;
       beats_checked++;
       segment_out_taken++;
+      last_output_cycle = cycle;
       out_next++;
       held = 0;
     end else begin
@@ -639,7 +647,11 @@ module chiusi_ldpc_tb;
       held_beat = beat;
     end
 
+    if (in_fire && out_fire) segment_busy_edges++;
     if (in_fire) begin
+      if (!input_since_reset)
+        $display("reset released at cycle %0d, first input beat taken at cycle %0d", release_cycle, cycle + 1);
+      last_input_cycle = cycle;
       in_next++;
       in_taken++;
       segment_in_taken++;
@@ -678,7 +690,7 @@ module chiusi_ldpc_tb;
     // Segment end, or a reset in mid-traffic
     if (trigger_armed) begin
       if (!trigger_hit)
-        trigger_hit = trigger_on_input ? segment_in_taken >= trigger_count : segment_out_taken >= trigger_count;
+        trigger_hit = segment_busy_edges >= trigger_count;
       if (trigger_hit) begin
         if (trigger_delay == 0) begin
           trigger_armed = 0;
@@ -688,6 +700,9 @@ module chiusi_ldpc_tb;
     end
     if (!in_reset && !reset_request && !settling && !draining && in_next == in_end && out_next == out_end) begin
       if (segment < segments - 1) begin
+        if (trigger_armed)
+          fail($sformatf("segment %0d ended before its reset in mid-traffic, after %0d of the %0d edges that move both streams",
+                         segment, segment_busy_edges, trigger_count));
         trigger_armed = 0;
         settling = 1;
         settle_left = pick(STREAM_RESET, 16, 63);
@@ -756,7 +771,7 @@ module chiusi_ldpc_tb;
     reset_request = 1;
     reset_edges = 0;
     since_release = 0;
-    ready_seen = 0;
+    release_cycle = 0;
     input_since_reset = 0;
     outputs_quiet = 0;
     resets = 0;
@@ -767,12 +782,14 @@ module chiusi_ldpc_tb;
     idle_cycles = 0;
     longest_idle = 0;
     trigger_armed = 0;
-    trigger_on_input = 0;
     trigger_hit = 0;
     trigger_count = 0;
     trigger_delay = 0;
     segment_in_taken = 0;
     segment_out_taken = 0;
+    segment_busy_edges = 0;
+    last_input_cycle = 0;
+    last_output_cycle = 0;
     cut_beats = 0;
     cut_segments = 0;
     held = 0;
