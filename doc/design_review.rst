@@ -6,7 +6,10 @@ readers who had no part in it, together with the requirements. They worked
 concrete cases through it and reported only faults that they could show.
 Rows R1 to R13 are their findings, and the plan was corrected for each one
 that has a fix. Rows S1 to S3 are cases that a second reading of the plan
-found, and which the specification now settles.
+found, and which the specification now settles. Rows G1 to G4 come from a
+reading of the changed sections (Memories, Power grid, Scan, Resets, and
+Clocks, modes and gating) when the SRAM clocks were gated after RTL freeze,
+given only the requirements and those sections.
 
 The last column names the bench runs, by their leading plusargs, and the RTL
 assertions that cover a row, and the runs records in ``runs/`` where a
@@ -206,3 +209,45 @@ them pass on commit 6c8a175.
      - Bench runs with long output holds, ``case=workload,out_ready=long``
        and ``case=stalls,out_ready=long``. RTL assertion
        ``no_push_when_full``.
+   * - G1
+     - The RTL's gate is the kit's smallest, ``ICGx1``. Into a macro clock
+       pin of 25 fF its output slew is about 371 ps at SS, over the macro
+       pin's 227 ps limit and off the macro's tables, and the platform keeps
+       clock gates out of automatic sizing.
+     - serious
+     - The clock-tree step puts a ``BUFx16f`` beside each of the twelve
+       SRAM gates to drive the macro pin (the specification, section Clocks,
+       modes and gating). A larger gate alone, ``ICGx4``, still gave 100 ps
+       (run 09).
+     - The flow's clock-pin report at SS on run 16: macro clock pins at 29
+       to 50 ps, and no clock pin over 60 ps.
+   * - G2
+     - Each macro's clock now comes one gate delay after the registers'
+       (``ICGx1``: 190 ps at SS, 81 ps at FF). That shortens every SRAM read
+       path at SS and adds about 85 ps of hold need at each of the 860 macro
+       input pins at FF.
+     - serious
+     - The gate and its buffer take the place of the leaf buffer that
+       already fed each macro clock pin, on the same net as the nearest leaf
+       of the register tree, so the macro sees about the registers' arrival.
+     - Run 16: macro clocks 43 ps before to 53 ps after the registers' mean
+       arrival at SS, with setup and hold met at SS and FF in sign-off.
+   * - G3
+     - Sign-off takes 1.5 mW for each SRAM, so the drop at the macros falls
+       only by the macros' own clock power, which depends on how often each
+       enable is high. Without the measured duty the change is not shown to
+       cure the drop.
+     - moderate
+     - The power and drop of each macro are reported from sign-off before
+       and after the change, with the enables' duty in the workload.
+     - Runs record on the SRAM clock gates (runs 07 and 16).
+   * - G4
+     - In scan shift, ``scan_en`` opens both gates, and the chain pattern
+       can raise both enables on one address, which fires the wrappers'
+       collision assertion in an RTL simulation of shift.
+     - minor
+     - The assertion also rests while ``scan_en`` is high. The macros' contents
+       are undefined after shift in any case.
+     - Unit run of the stores (``tests/unit/run_mem.sh``), which still sees
+       the assertion fire once in each wrapper on a collision.
+

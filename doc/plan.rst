@@ -413,10 +413,16 @@ clock, reset, scan     west edge, below the posterior SRAMs
 =====================  ======================================================
 
 The register-file rule is that routed wire from any entry flop to its capture
-flop is at most 60 um. The fence's diagonal is 67 um, so the placer alone
-left 69 entry flops over the limit. During timing-driven placement only, the
-flow bounds the entry-to-capture paths at 450 ps, which brings the longest
-wire to about 42 um, and removes the bound before repair.
+flop is at most 60 um, counted over every net along the path with each net's
+whole route, branches to other loads included. The fence's diagonal is 67 um,
+so the placer alone left 69 entry flops over the limit. During timing-driven
+placement only, the flow bounds the entry-to-capture paths at 400 ps, and
+removes the bound before repair. At 450 ps one path still came to 63.7 um,
+from an entry whose output net runs 36.8 um to the four read lanes' first
+multiplexers, through a capture register 17.1 um from its shifter output
+(run 16); at 400 ps the longest path is 54.9 um (run 17). The register
+file's own scan chains keep scan links off the entries' output nets (see
+Scan).
 
 RTL freeze
 ~~~~~~~~~~
@@ -443,11 +449,16 @@ Scan
 
 After the floorplan every flop but the synchronizer's two becomes the kit's
 ``SDFHx1``, whose scan enable is ``scan_en``. After a first global placement
-the flops are sorted from south to north into 32 bands of equal count, and
-each chain runs east along the lower half of its band and back west along the
-upper half, so that ``scan_in`` and ``scan_out`` both sit on the west edge.
-``SDFHx1`` has only an inverted output, so a chain inverts at every link. The
-first placement gives 32 chains of 319 or 320 flops.
+the chains are stitched by location. The register file's 2,240 flops form
+seven chains of 320 of their own, inside its fence, and the other 7,999 form
+the remaining 25 chains of at most 320. Each set is sorted from south to
+north into bands of equal count, and each chain runs east along the lower
+half of its band and back west along the upper half, so that ``scan_in``
+and ``scan_out`` both sit on the west edge. A register-file chain leaves the
+fence through its output buffer, which joins the fence, so no entry's output
+net carries a scan link out of the fence (see the register-file rule under
+Floorplan). ``SDFHx1`` has only an inverted output, so a chain inverts at
+every link.
 
 Resets
 ------
@@ -474,3 +485,32 @@ RVT, and SLVT stays far under the limit of 35%. Clock gates use the kit's ICG ce
 behind ``ldpc_clock_gate``, whose test enable is ``scan_en``: one per
 register-file entry, one per buffer entry group, and more inferred by
 synthesis.
+
+Each SRAM wrapper also gates the macro's two clocks, the read clock by the
+read enable and the write clock by the write enable, each through its own
+``ldpc_clock_gate`` with ``scan_en`` as test enable. The macros' view charges
+1.345 pJ for every rising and every falling edge on ``rclk`` and on ``wclk``,
+so with both pins on ``clk`` each macro drew about 5.7 mW at 1.0625 GHz
+whether it was accessed or not, about 34 of the block's 62 mW in sign-off
+(run 07). The gate's latch takes the enable while ``clk`` is low, so the
+enable must be set up at the gate, one gate delay ahead of the macro's pin,
+just as the address is set up at the macro. The enables also stay on the
+macros' ``ren_in`` and ``wen_in``. A read therefore still returns the
+addressed word one cycle after the address, the output still holds while no
+read is made, and a write with the enable low still changes nothing. In shift mode ``scan_en`` opens all twelve
+gates, as it opens every other gate, and the macros' contents are then
+undefined. This change was made after RTL freeze because of the sign-off
+report on static IR drop, whose worst points on both rails lay on the
+SRAMs.
+
+The gates sit at the root of each macro's clock branch. The RTL's gate is
+the kit's smallest, whose slew into a macro clock pin (25 fF, up to 56 um
+from the nearest row of registers) would be about 370 ps at the slow corner,
+so the clock-tree step puts a ``BUFx16f`` beside each of the twelve gates to
+drive the pin. After the register tree is built, each gate's clock input is
+fed from the same net as the nearest ungated leaf buffer of that tree, and
+the pair is placed a third of the way from that leaf to the macro's clock
+pin, which keeps both the tree's branch to the gate and the buffer's wire to
+the pin within the tree's slew target. The pair takes the place of a leaf
+buffer, so the macro sees about the registers' arrival, late by the
+difference between the pair's delay and the leaf's.
