@@ -148,6 +148,7 @@ module chiusi_ldpc #(
   ldpc_msg_store u_msg_store (
     .clk     (clk),
     .rst     (rst_memory || !rst_n_sync),
+    .scan_en (scan_en),
     .rd_en   (msg_rd_en),
     .rd_addr (msg_rd_addr),
     .rd_data (msg_rd_data),

@@ -3,6 +3,7 @@
 module ldpc_msg_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         rd_en,
   input  logic [5:0]   rd_addr,
   output logic [127:0] rd_data,
@@ -17,6 +18,7 @@ module ldpc_msg_store (
     ldpc_sram_64x64 u_sram (
       .clk      (clk),
       .in_reset (rst),
+      .scan_en  (scan_en),
       .rd_en   (rd_en),
       .rd_addr (rd_addr),
       .rd_data (rd_data[64*m +: 64]),

@@ -19,8 +19,6 @@ module ldpc_post_store (
 
   // The store holds no state of its own outside the macros, and rst only
   // quiets the wrappers' checks
-  logic unused;
-  assign unused = scan_en;
 
   logic         wr_en;
   logic [6:0]   wr_addr;
@@ -39,6 +37,7 @@ module ldpc_post_store (
     ldpc_sram_128x64 u_sram (
       .clk      (clk),
       .in_reset (rst),
+      .scan_en  (scan_en),
       .rd_en   (rd_en),
       .rd_addr (rd_addr),
       .rd_data (rd_data[64*m +: 64]),

@@ -49,6 +49,7 @@ module ldpc_store_tb;
   ldpc_msg_store u_msg (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (1'b0),
     .rd_en   (msg_rd_en),
     .rd_addr (msg_rd_addr),
     .rd_data (msg_rd_data),

@@ -65,16 +65,16 @@ lint() {
   fi
 }
 
+# shellcheck disable=SC2086
 lint fakeregfile_128x64 rtl/models/fakeregfile_128x64.sv
 lint fakeregfile_64x64 rtl/models/fakeregfile_64x64.sv
-lint ldpc_sram_128x64 rtl/ldpc_sram_128x64.sv rtl/models/fakeregfile_128x64.sv
-lint ldpc_sram_64x64 rtl/ldpc_sram_64x64.sv rtl/models/fakeregfile_64x64.sv
-lint ldpc_post_store rtl/ldpc_post_store.sv rtl/ldpc_sram_128x64.sv rtl/models/fakeregfile_128x64.sv
-lint ldpc_msg_store rtl/ldpc_msg_store.sv rtl/ldpc_sram_64x64.sv rtl/models/fakeregfile_64x64.sv
+lint ldpc_sram_128x64 rtl/ldpc_sram_128x64.sv rtl/models/fakeregfile_128x64.sv rtl/ldpc_clock_gate.sv $kit_args
+lint ldpc_sram_64x64 rtl/ldpc_sram_64x64.sv rtl/models/fakeregfile_64x64.sv rtl/ldpc_clock_gate.sv $kit_args
+lint ldpc_post_store rtl/ldpc_post_store.sv rtl/ldpc_sram_128x64.sv rtl/models/fakeregfile_128x64.sv rtl/ldpc_clock_gate.sv $kit_args
+lint ldpc_msg_store rtl/ldpc_msg_store.sv rtl/ldpc_sram_64x64.sv rtl/models/fakeregfile_64x64.sv rtl/ldpc_clock_gate.sv $kit_args
 lint ldpc_unpack rtl/ldpc_unpack.sv
 lint ldpc_output rtl/ldpc_output.sv
 lint ldpc_reset_sync rtl/ldpc_reset_sync.sv
-# shellcheck disable=SC2086
 lint ldpc_clock_gate rtl/ldpc_clock_gate.sv $kit_args
 
 # Read check with slang, the clock gate cell taken from the Liberty
@@ -102,7 +102,7 @@ run_bench() {
 }
 
 declare -A bench_files
-bench_files[ldpc_store]="tests/unit/ldpc_store_tb.sv $stores $srams $models"
+bench_files[ldpc_store]="tests/unit/ldpc_store_tb.sv $stores $srams $models rtl/ldpc_clock_gate.sv $kit_args"
 bench_files[ldpc_unpack]="tests/unit/ldpc_unpack_tb.sv rtl/ldpc_unpack.sv"
 bench_files[ldpc_output]="tests/unit/ldpc_output_tb.sv rtl/ldpc_output.sv"
 bench_files[ldpc_reset_sync]="tests/unit/ldpc_reset_sync_tb.sv rtl/ldpc_reset_sync.sv"
