@@ -1,14 +1,27 @@
-# Scan chains by location: 32 bands from south to north, each run east along its lower half and back west along its upper half
+# Scan chains by location. The register file's flip-flops form chains of their
+# own inside its fence, so that no entry's output net leaves the fence for a
+# scan link. Each set is cut into bands from south to north, and each chain
+# runs east along the lower half of its band and back west along the upper half.
 
-set flops {}
+set rf_flops {}
+set other_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops $inst
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string first "$rf_module." [$inst getName]] == 0} {
+        lappend rf_flops $inst
+    } else {
+        lappend other_flops $inst
     }
 }
-set chain_length [expr {int(ceil([llength $flops] / double($scan_chains)))}]
-if {$chain_length > $scan_chain_limit} {
-    error "[llength $flops] scan flip-flops need chains of $chain_length, over $scan_chain_limit"
+set flop_count [expr {[llength $rf_flops] + [llength $other_flops]}]
+set chain_length [expr {int(ceil($flop_count / double($scan_chains)))}]
+set rf_chains [expr {int(ceil([llength $rf_flops] / double($chain_length)))}]
+set other_chains [expr {$scan_chains - $rf_chains}]
+set other_length [expr {int(ceil([llength $other_flops] / double($other_chains)))}]
+foreach length [list $chain_length $other_length] {
+    if {$length > $scan_chain_limit} {
+        error "$flop_count scan flip-flops need chains of $length, over $scan_chain_limit"
+    }
 }
 
 proc centre {inst axis} {
@@ -18,6 +31,21 @@ proc centre {inst axis} {
 proc by_axis {axis flops} {
     set keyed [lmap inst $flops { list [centre $inst $axis] [$inst getName] $inst }]
     lmap entry [lsort -real -index 0 [lsort -index 1 $keyed]] { lindex $entry 2 }
+}
+proc snake {band} {
+    set half [expr {[llength $band] / 2}]
+    concat [by_axis x [lrange $band 0 [expr {$half - 1}]]] [lreverse [by_axis x [lrange $band $half end]]]
+}
+
+set chain_orders {}
+set by_height [by_axis y $rf_flops]
+for {set chain 0} {$chain < $rf_chains} {incr chain} {
+    set band [lrange $by_height [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+    lappend chain_orders [snake $band]
+}
+set by_height [by_axis y $other_flops]
+for {set chain 0} {$chain < $other_chains} {incr chain} {
+    lappend chain_orders [snake [lrange $by_height [expr {$chain * $other_length}] [expr {($chain + 1) * $other_length - 1}]]]
 }
 
 # The net on a pin, made where the pin has none
@@ -33,11 +61,8 @@ proc net_of {iterm name} {
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chain_list [open $results/reports/scan_chains.tsv w]
 puts $chain_list "chain\tposition\tinstance"
-set by_height [by_axis y $flops]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set band [lrange $by_height [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
-    set half [expr {[llength $band] / 2}]
-    set order [concat [by_axis x [lrange $band 0 [expr {$half - 1}]]] [lreverse [by_axis x [lrange $band $half end]]]]
+    set order [lindex $chain_orders $chain]
 
     set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$scan_in eq "NULL"} {
@@ -61,6 +86,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $scan_out
+
+    # A register-file chain leaves the fence through its buffer, so that the
+    # last entry's output net stays inside
+    if {$chain < $rf_chains} {
+        [$block findGroup $rf_fence_name] addInst $buffer
+    }
 }
 close $chain_list
 
@@ -85,4 +116,4 @@ while {$removed} {
     }
 }
 global_connect
-puts "scan: [llength $flops] flip-flops in $scan_chains chains of at most $chain_length"
+puts "scan: $flop_count flip-flops in $scan_chains chains, $rf_chains of them inside the register-file fence, of at most [expr {max($chain_length, $other_length)}]"

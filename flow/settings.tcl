@@ -68,11 +68,13 @@ set clock_layers M4-M7
 set place_density 0.62
 set place_seed 1
 # A bound of 450 ps on the register file's entry-to-capture paths during
-# placement took their longest way from 65 um to 42 um. At 250 ps the capture
-# registers moved so far from the check-node units that setup lost 90 ps.
+# placement took their longest way from 65 um to 42 um, but counted with each
+# net's whole route one path still had 63.7 um (run 16). At 400 ps it had
+# 54.9 um, and setup gained 23 ps (run 17). At 250 ps the capture registers
+# moved so far from the check-node units that setup lost 90 ps.
 set rf_entry_cells u_post_rf.g_entry*
 set rf_capture_cells u_post_rf.g_read*
-set rf_placement_bound 450
+set rf_placement_bound 400
 
 # Clock tree: the slow corner for setup, the fast one for hold as well. The
 # platform's clock wire of 51 ohm/um is replaced by M5, on which the tree runs.
@@ -82,12 +84,14 @@ set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_wire_layer M5
 set cts_max_skew 30
 # Sign-off holds every clock pin to 60 ps at the typical corner, and the tree is
-# built to meet that at the slow one.
-set cts_max_sink_slew 60
+# built to meet that at the slow one. Built to 60, the routed tree reached
+# 61.1 ps at two clock-gate pins (run 07), so the builder aims 10 ps lower.
+set cts_max_sink_slew 50
 set cts_max_slew 45
+set clock_leaf_slew 45
 set clock_pin_slew_limit 60
 set sram_clock_pin_names {rclk wclk}
-set sram_clock_buffer BUFx12_ASAP7_75t_R
+set sram_clock_buffer BUFx16f_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 10
 
