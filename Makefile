@@ -113,27 +113,87 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/merge_gds.py
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@.new > $(FLOW)/logs/6_gds.log 2>&1
 	mv $@.new $@
 
-# Hand-off views: abstract, netlist, constraints, and timing models and SPEF
-# at the slow and fast corners. Each corner's model comes from a session with
-# that corner alone, and from constraints without the port driving cell,
+# Hand-off views, all in one folder: GDS, abstract, netlist, constraints of
+# both modes, timing models and SPEF at the slow and fast corners, and the
+# register file's wire-length report. Each corner's model comes from a session
+# with that corner alone, and from constraints without the port driving cell,
 # which the integrating level gives itself.
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/chiusi_ldpc.lef $(VIEWS)/chiusi_ldpc_SS.lib $(VIEWS)/chiusi_ldpc_FF.lib $(VIEWS)/chiusi_ldpc.v
+VIEWS_WORK := $(VIEWS)/work
+VIEW_FILES := $(addprefix $(VIEWS)/chiusi_ldpc,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc) \
+	$(VIEWS)/rf_wire_length.rpt
+views: $(VIEW_FILES)
 
-$(VIEWS)/sdc/func.sdc: $(CONSTRAINTS)
+$(VIEWS_WORK)/sdc/func.sdc $(VIEWS_WORK)/sdc/shift.sdc &: $(CONSTRAINTS)
 	mkdir -p $(@D)
 	for file in $(CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-$(VIEWS)/chiusi_ldpc_%.lib: $(FLOW)/final.odb $(VIEWS)/sdc/func.sdc flow/views.tcl $(FLOW_COMMON)
-	env $(LAYOUT_ENV) FLOW_SDC=$(VIEWS)/sdc/func.sdc VIEW_CORNER=$* VIEWS=$(VIEWS) $(PNR) flow/views.tcl \
-		> $(VIEWS)/views_$*.log 2>&1
+VIEW_ENV = $(LAYOUT_ENV) VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
+
+$(VIEWS)/chiusi_ldpc_%.lib: $(FLOW)/final.odb $(VIEWS_WORK)/sdc/func.sdc flow/views.tcl flow/report.tcl $(FLOW_COMMON)
+	env $(VIEW_ENV) FLOW_SDC=$(VIEWS_WORK)/sdc/func.sdc VIEW_CORNER=$* $(PNR) flow/views.tcl \
+		> $(VIEWS_WORK)/views_$*.log 2>&1
 	test -s $@ && test -s $(VIEWS)/chiusi_ldpc_$*.spef
 
-$(VIEWS)/chiusi_ldpc.lef: $(VIEWS)/chiusi_ldpc_SS.lib
+$(VIEWS)/chiusi_ldpc_SS.spef $(VIEWS_WORK)/router_abstract.lef: $(VIEWS)/chiusi_ldpc_SS.lib
+$(VIEWS)/chiusi_ldpc_FF.spef: $(VIEWS)/chiusi_ldpc_FF.lib
+
+# Each mode's constraints as the timer holds them, with no sourced file or variable left
+$(VIEWS)/chiusi_ldpc_%.sdc: $(FLOW)/final.odb $(VIEWS)/chiusi_ldpc_SS.spef $(VIEWS_WORK)/sdc/func.sdc \
+		flow/views_sdc.tcl $(FLOW_COMMON)
+	env $(VIEW_ENV) VIEW_MODE=$* $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1
+	test -s $@
+	! grep -E -n '^[[:space:]]*(source|set) |set_driving_cell' $@
+
+# Supply pins on M9, and M1 to M8 obstructed over the L alone, so that the
+# notch stays free for the level above. Where a west pin lies beside the
+# notch's level, that layer's obstruction reaches a sliver into the notch
+# (abstract_outline.py). The clearance is just over the signal layers'
+# wide-metal spacing of 0.072 um.
+ABSTRACT_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8
+$(VIEWS)/chiusi_ldpc.lef: $(VIEWS_WORK)/router_abstract.lef $(FLOW)/final.def flow/abstract_outline.py
+	$(PYTHON_EXE) flow/abstract_outline.py --lef $< --def $(FLOW)/final.def --layers $(ABSTRACT_LAYERS) \
+		--power-layer M9 --clearance 0.08 --max-raise 0.2 --out $@.new > $(VIEWS_WORK)/abstract.log
+	mv $@.new $@
 
 $(VIEWS)/chiusi_ldpc.v: $(FLOW)/final.v
 	mkdir -p $(@D)
 	cp $< $@
+
+$(VIEWS)/chiusi_ldpc.gds: $(FLOW)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Read-back of the views into the router and the timer, and each model's port
+# slack against the flat block's on the same SPEF. This is a run with a
+# record in runs/, not a sign-off check; it fails where a verdict fails.
+STA ?= sta
+VIEWS_CHECK := $(VIEWS_WORK)/check
+PORT_SLACK_TOLERANCE := 5
+.PHONY: views-check
+views-check: $(VIEW_FILES)
+	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	-env $(VIEW_ENV) CHECK_WORK=$(VIEWS_CHECK) CHECK_LEF=$(VIEWS)/chiusi_ldpc.lef \
+		CHECK_LIBERTY=$(VIEWS)/chiusi_ldpc_SS.lib $(PNR) flow/views_check_abstract.tcl > $(VIEWS_CHECK)/abstract.log 2>&1
+	-env $(VIEW_ENV) CHECK_WORK=$(VIEWS_CHECK) $(PNR) flow/views_check_netlist.tcl > $(VIEWS_CHECK)/netlist.log 2>&1
+	-for run in "flat func SS" "model func SS" "flat func FF" "model func FF" "flat shift SS"; do \
+		set -- $$run; \
+		env VIEWS=$(VIEWS) CHECK_WORK=$(VIEWS_CHECK) CHECK_SIDE=$$1 CHECK_MODE=$$2 CHECK_CORNER=$$3 \
+			CHECK_TOLERANCE=$(PORT_SLACK_TOLERANCE) $(STA) -no_init -threads $(THREADS) -exit flow/views_check_timing.tcl \
+			> $(VIEWS_CHECK)/$$1_$$2_$$3.log 2>&1; \
+	done
+	-for mode in func shift; do \
+		env $(VIEW_ENV) CHECK_WORK=$(VIEWS_CHECK) CHECK_SIDE=flat CHECK_MODE=$$mode CHECK_CORNER=SS \
+			$(PNR) flow/views_check_timing.tcl > $(VIEWS_CHECK)/router_flat_$${mode}_SS.log 2>&1; \
+	done
+	tclsh flow/views_check_summary.tcl $(VIEWS_CHECK)
+
+# The report is a view whether the wire rule passes or not; the verdict is
+# the rf-wires check's in sign-off. Only a report without its summary fails here.
+$(VIEWS)/rf_wire_length.rpt: $(FLOW)/final.def scripts/rf_wires.py
+	mkdir -p $(VIEWS_WORK)
+	$(MAKE) --no-print-directory rf-wires ROUTED_DEF=$< RF_REPORT=$@ OWN=$(VIEWS_WORK) || test -s $@
+	grep -q -E '^(PASS|FAIL) rf_wires' $@
 
 # Sign-off: the whole layout from a clean checkout, the sign-off command and
 # the project's own checks. Fragments from tools/ and scripts/ add their

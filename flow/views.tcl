@@ -1,5 +1,5 @@
 # Hand-off views of chiusi_ldpc at one corner: timing model and SPEF, and at
-# the slow corner also the abstract and the constraints as read
+# the slow corner also the abstract as the router writes it
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -9,23 +9,30 @@ source $flow_dir/libraries.tcl
 set_thread_count $threads
 set results $::env(FLOW_RESULTS)
 set views $::env(VIEWS)
-file mkdir $views
+set work $::env(VIEWS_WORK)
+file mkdir $views $work
 
 read_db $results/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/chiusi_ldpc_$tag.spef
 read_spef $views/chiusi_ldpc_$tag.spef
+
+# The constraints come after the wires, so that the port budgets pick their
+# reference register on the extracted clock tree.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 write_timing_model -library_name chiusi_ldpc_$tag $views/chiusi_ldpc_$tag.lib
 
 source $flow_dir/report.tcl
-report_stage $views/timing_$tag
+report_stage $work/timing_$tag
 
+# The router's abstract obstructs every layer over the whole bounding box,
+# the notch included. abstract_outline.py keeps its pins and redraws the
+# obstructions over the L.
 if {$tag eq "SS"} {
-    write_abstract_lef $views/chiusi_ldpc.lef
-    write_sdc $views/chiusi_ldpc.sdc
+    write_abstract_lef -bloat_occupied_layers $work/router_abstract.lef
 }
