@@ -237,6 +237,17 @@ $(FLOW)/floorplan.def: $(FLOW)/1_floorplan.def
 $(FLOW)/place.def: $(FLOW)/2_3_place.def
 	cp $< $@
 
+# Feed points of the drop analysis from the assumed bump map, written into
+# the sign-off configuration. The map is a requirement on the chip.
+BUMP_PITCH ?= 50
+BUMP_PAD ?= 16
+BUMP_VDD ?= 37.5 42
+BUMP_VSS ?= 12.5 17
+.PHONY: bump-sources
+bump-sources: $(FLOW)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
+		--origin VDD $(BUMP_VDD) --origin VSS $(BUMP_VSS) --write signoff/chiusi_ldpc.toml
+
 # Each project check must fail on a bad input
 test:
 	python3 scripts/test_checks.py
