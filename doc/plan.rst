@@ -424,6 +424,17 @@ multiplexers, through a capture register 17.1 um from its shifter output
 file's own scan chains keep scan links off the entries' output nets (see
 Scan).
 
+The placer packs the cells at its target density of 0.62 round what they
+connect to, which all lies west of x = 125 um: the fence, the SRAMs, the
+input pins above the fence, the output pins between x = 48.7 and 99.5 um on
+the south edge, and the west edge's pins. The free quarter of the L core
+therefore collects at the east end of the south arm, beyond x of about
+172 um. Spreading the cells over the whole L at a density of 0.52 cost 10%
+more wire and 7 to 14 ps of setup at every stage from placement to the
+clock tree, cleared none of the congestion at the notch's inner edge, and
+left the drop's worst points, which lie on the SRAMs, where they were
+(run 12), so the density stays at 0.62.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -431,18 +442,38 @@ The RTL is frozen from commit a7040b2 on, together with this outline:
 a bounding box of 201.690 x 134.460 um (27,119 um2) with the notch's corner
 at (100.872, 67.230) um, fixed in the flow's settings. A later RTL change
 needs a reason from a report, a review or a failing test, and the design's
-coverage is checked on every landing from here on.
+coverage is checked on every landing from here on. One such change followed
+(commit 271f287): the SRAM wrappers gate the macros' clocks, because of the
+sign-off report on static drop (section Clocks, modes and gating).
 
 Power grid
 ----------
 
-M1 and M2 carry the followpins, M5 and M6 the straps, and M8 and M9 a mesh of
-1.6 um straps on a 10.8 um pitch, with M7 strap pairs every 21.6 um only to
-join M6 to M8. Each SRAM has its own M5 straps over its M4 rails, joined to
-the M6 straps. Signals route on M1 to M7. Sign-off feeds each rail at bump
-sites on M9, 50 um apart for each rail and staggered between VDD and VSS.
-Static drop must stay within 2% of the supply on each rail, with 1.5 mW for
-each SRAM.
+M1 and M2 carry the followpins. M5 and M6 carry straps of 0.12 and 0.288 um
+on a 5.4 um pitch, M7 straps of 0.544 um every 10.8 um join M6 to M8, and
+M8 and M9 form a mesh of 2 um straps, their widest, on a 6 um pitch, which
+carries power alone. Each SRAM has its own M5 straps on a 1.08 um pitch over
+its M4 rails, joined to the M6 straps. Signals route on M1 to M7.
+
+Static drop must stay within 2% of the supply (12.6 mV at 0.63 V) on each
+rail, with 1.5 mW for each SRAM on top of its own power. After the SRAM
+clocks were gated, each SRAM draws about 3.3 mW of its own at the sustained
+workload, so 4.8 mW with the 1.5 mW, or 7.6 mA at 0.63 V, out of the block's
+48.3 mW (run 16). The SRAMs are the worst points on both rails, because
+their current comes down a narrow stack to their M4 rails. With the M7
+straps every 21.6 um the drop was 2.13% on VDD (run 19), so they stay at
+10.8 um.
+
+Sign-off feeds each rail at an assumed bump map: bumps of each rail on a
+50 um grid, VDD's offset by 25 um in x and y from VSS's, 16 um pads on M9,
+with VSS's grid through (12.5, 17) um (``make bump-sources`` writes the feed
+points). The chip's bump map is not the block's, so the same map was placed
+at five origins (runs 17 and 20 to 23). The worst point is always at the
+north-west posterior SRAM, about (6.3, 115.5) um, and its drop follows the
+distance from there to its rail's nearest bump: 1.84% at 39.1 um, 1.90% and
+1.93% at 44.6 um, and 2.13% at 46.4 um, where only four VSS bumps remain
+inside the L. The integration notes state the map, with a bump of each rail
+within 40 um of that point, as a requirement on the chip.
 
 Scan
 ----

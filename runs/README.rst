@@ -19,6 +19,21 @@ run  commit       stage reached     WNS (ps)    TNS (ps)    hold        overflow
 06   uncommitted  eco               +20.6       0           +10.3       0         186 router  not kept
 07   6c8a175      sign-off (whole)  +38.9       0           +9.8        0         0           9,450
 08   750460a      sign-off, record  +38.9       0           +9.8        0         0           9,450
+09   uncommitted  eco               +15.2       0           +10.1       not kept  not kept    9,528
+10   uncommitted  eco               +31.3       0           +10.8       not kept  not kept    not kept
+11   uncommitted  eco               +23.6       0           +10.0       not kept  not kept    not kept
+12   uncommitted  eco, power, ir    +21.6       0           +10.1       0         186 router  9,591
+13   uncommitted  eco               +22.2       0           +10.4       not kept  not kept    not kept
+14   uncommitted  eco               +11.4       0           +10.7       not kept  not kept    not kept
+15   uncommitted  eco               +11.4       0           +10.7       not kept  not kept    not kept
+16   uncommitted  sign-off (whole)  +43.9       0           +8.7        0         0           9,551
+17   02c65ac      eco, power, ir    +54.8       0           +9.9        0         186 router  9,603
+18   b468c32      views read-back   (run 07's layout)
+19   uncommitted  eco, power, ir    +38.9       0           +10.1       0         186 router  9,538
+20   4aeaf79      power, ir         (run 17's layout, other bump sites)
+21   4aeaf79      power, ir         (run 17's layout, other bump sites)
+22   4aeaf79      power, ir         (run 17's layout, other bump sites)
+23   4aeaf79      power, ir         (run 17's layout, other bump sites)
 ===  ===========  ================  ==========  ==========  ==========  ========  ==========  =====
 
 From run 02 on, overflow counts gcell edges over their real capacity at the
@@ -39,3 +54,19 @@ wrote ``runs/signoff.csv``. Its figures equal run 07's; its verdict was FAIL
 only because the pending list still held the row for the missing record,
 which is now removed, so the open items are the static drop and the
 register file's wire rule.
+
+Runs 09 to 16 gate the SRAM clocks and move the SRAM clock gates and their
+buffers until every clock pin is within 60 ps at SS (record
+06-sram-clock-gates.rst); run 16 is the first whole sign-off after the
+change, which failed only the run record. Run 12 spreads the placement at a
+density of 0.52 (07-placement-density.rst). Run 17 tightens the register
+file's placement bound to 400 ps and is the layout that the committed
+scripts give. Run 18 builds the hand-off views of run 07's database and
+reads them back (08-views.rst). Run 19 takes the M7 straps back to 21.6 um,
+and runs 20 to 23 move the assumed bump map over run 17's layout
+(09-grid-and-bumps.rst). For runs 09 to 15 the ECO's figures are the flow's
+own at SS and FF; the later stages' logs of runs 10, 11 and 13 to 15 were
+overwritten by the next run, so their overflow, markers and area were not
+kept. Runs 12, 16, 17 and 19 left the same 186 router markers at the notch
+pins, and sign-off's routing check found none on run 16.
+
