@@ -20,23 +20,23 @@ all of the L, and took it through the clock tree, routing and the ECO with
 the scripts of run 11. Only the density differs. Sign-off's power and drop
 checks were run on its ECO database.
 
-=================================  ============  ============
-figure                             0.62 (base)   0.52 (run 12)
-=================================  ============  ============
-setup after global placement       +8.2 ps       +3.7 ps
-setup after legal placement        -8.1 ps       -15.8 ps
-setup after the clock tree         +18.7 ps      +4.8 ps
-setup after the ECO                +23.6 ps      +21.6 ps
-hold after the ECO                 +10.0 ps      +10.1 ps
-routed signal wire                 422,312 um    463,926 um
-global-route congestion markers    348           332
-power (sign-off)                   48.96 mW      48.96 mW
-drop VDD / VSS (sign-off)          see below     1.84% / 1.49%
-=================================  ============  ============
+=================================  ===============  ===============
+figure                             0.62 (base)      0.52 (run 12)
+=================================  ===============  ===============
+setup after global placement       +8.2 ps          +3.7 ps
+setup after legal placement        -8.1 ps          -15.8 ps
+setup after the clock tree         +18.7 ps         +4.8 ps
+setup after the ECO                +23.6 ps         +21.6 ps
+hold after the ECO                 +10.0 ps         +10.1 ps
+routed signal wire                 422,312 um       463,926 um
+global-route congestion markers    348              332
+power (sign-off)                   48.26 mW         48.96 mW
+drop VDD / VSS (sign-off)          1.83% / 1.48%    1.84% / 1.49%
+=================================  ===============  ===============
 
 The base column is run 11 at every stage up to the ECO, whose scripts run
-12 shares, except the routed wire length and the markers, which are run
-16's, on the same placement. Spreading costs 10% more wire and 7 to 14 ps
+12 shares, except the routed wire length, the markers, the power and the
+drop, which are run 16's, on the same placement. Spreading costs 10% more wire and 7 to 14 ps
 of setup at every stage before the ECO, and it does not clear the markers,
 which sit at the notch's inner edge by the fence (x = 99 um), where the
 input pins and the register file's lanes meet. The drop stays where the
