@@ -67,18 +67,18 @@ Sign-off ran whole on run 16's layout. Every check passed but the run
 record, whose row did not match the new figures. Power and drop, before
 and after:
 
-===================================  ==============  ==============
-figure                               run 07          run 16
-===================================  ==============  ==============
-each 64x64 macro, internal           5.73 mW         3.37 mW
-each 128x64 macro, internal          5.72 mW         3.29 mW
-six SRAMs with 1.5 mW each           44.3 mW         29.8 mW
-block                                62.4 mW         48.3 mW
-drop VDD                             2.71% (17.1 mV) 1.83% (11.6 mV)
-drop VSS                             2.05% (12.9 mV) 1.48% (9.3 mV)
-setup, func, SS                      +38.9 ps        +43.9 ps
-hold, func, FF                       +9.8 ps         +8.7 ps
-===================================  ==============  ==============
+===================================  ================  ================
+figure                               run 07            run 16
+===================================  ================  ================
+each 64x64 macro, internal           5.73 mW           3.37 mW
+each 128x64 macro, internal          5.72 mW           3.29 mW
+six SRAMs with 1.5 mW each           44.3 mW           29.8 mW
+block                                62.4 mW           48.3 mW
+drop VDD                             2.71% (17.1 mV)   1.83% (11.6 mV)
+drop VSS                             2.05% (12.9 mV)   1.48% (9.3 mV)
+setup, func, SS                      +38.9 ps          +43.9 ps
+hold, func, FF                       +9.8 ps           +8.7 ps
+===================================  ================  ================
 
 With gated clocks a macro draws 2.69 pJ for each access on either port, so
 3.29 mW means about 1.15 accesses a cycle on the two ports together in the

@@ -28,12 +28,12 @@ run  commit       stage reached     WNS (ps)    TNS (ps)    hold        overflow
 15   uncommitted  eco               +11.4       0           +10.7       not kept  not kept    not kept
 16   uncommitted  sign-off (whole)  +43.9       0           +8.7        0         0           9,551
 17   02c65ac      eco, power, ir    +54.8       0           +9.9        0         186 router  9,603
-18   b468c32      views read-back   (run 07's layout)
+18   b468c32      views read-back   +38.9       0           +9.8        0         0           9,450
 19   uncommitted  eco, power, ir    +38.9       0           +10.1       0         186 router  9,538
-20   4aeaf79      power, ir         (run 17's layout, other bump sites)
-21   4aeaf79      power, ir         (run 17's layout, other bump sites)
-22   4aeaf79      power, ir         (run 17's layout, other bump sites)
-23   4aeaf79      power, ir         (run 17's layout, other bump sites)
+20   4aeaf79      power, ir         +54.8       0           +9.9        0         186 router  9,603
+21   4aeaf79      power, ir         +54.8       0           +9.9        0         186 router  9,603
+22   4aeaf79      power, ir         +54.8       0           +9.9        0         186 router  9,603
+23   4aeaf79      power, ir         +54.8       0           +9.9        0         186 router  9,603
 ===  ===========  ================  ==========  ==========  ==========  ========  ==========  =====
 
 From run 02 on, overflow counts gcell edges over their real capacity at the
@@ -62,9 +62,9 @@ change, which failed only the run record. Run 12 spreads the placement at a
 density of 0.52 (07-placement-density.rst). Run 17 tightens the register
 file's placement bound to 400 ps and is the layout that the committed
 scripts give. Run 18 builds the hand-off views of run 07's database and
-reads them back (08-views.rst). Run 19 takes the M7 straps back to 21.6 um,
-and runs 20 to 23 move the assumed bump map over run 17's layout
-(09-grid-and-bumps.rst). For runs 09 to 15 the ECO's figures are the flow's
+reads them back (08-views.rst), so its figures are run 07's. Run 19 takes the M7 straps back to 21.6 um,
+and runs 20 to 23 move the assumed bump map over run 17's layout, whose
+figures they repeat (09-grid-and-bumps.rst). For runs 09 to 15 the ECO's figures are the flow's
 own at SS and FF; the later stages' logs of runs 10, 11 and 13 to 15 were
 overwritten by the next run, so their overflow, markers and area were not
 kept. Runs 12, 16, 17 and 19 left the same 186 router markers at the notch
