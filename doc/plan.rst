@@ -517,6 +517,16 @@ behind ``ldpc_clock_gate``, whose test enable is ``scan_en``: one per
 register-file entry, one per buffer entry group, and more inferred by
 synthesis.
 
+The tree is built at the slow corner with a skew target of 30 ps, sinks
+aimed at 50 ps of slew and M5 as its wire layer. In the release layout it
+has 708 buffers, 637 of them leaves, and 227 of its buffers stand inside
+the register-file fence. Sign-off reads a mean register clock arrival of
+309 ps at SS, a skew of 58.6 ps across all registers, 34.9 ps at most
+between a port register and the mean (the limit is 47.1 ps, 5% of the
+period), and 28.4 ps of clock-pin slew at TT. The flow's own report at SS
+puts the worst clock pin at 59.7 ps, a gate pin of ``u_msg_store.g_macro[0]``,
+against the tree's target of 60 ps (run 24).
+
 Each SRAM wrapper also gates the macro's two clocks, the read clock by the
 read enable and the write clock by the write enable, each through its own
 ``ldpc_clock_gate`` with ``scan_en`` as test enable. The macros' view charges

@@ -1,5 +1,72 @@
-Run 18: hand-off views and their read-back
-==========================================
+Runs 18 and 25: hand-off views and their read-back
+==================================================
+
+Run 25 is ``make views-check`` on the release build of run 24, whose views
+``make signoff`` had written into ``build/views/``. Its summary::
+
+    PASS macro chiusi_ldpc of class BLOCK, 201.69 x 134.46 um
+    PASS M1   obstructs   20341.2 um2 of the L's 20341.2 um2 in 2 rectangles, and 0.000 um up into the notch
+    PASS supply pin VDD: 32 shapes on M9
+    PASS supply pin VSS: 33 shapes on M9
+    PASS 189 signal pins, 0 off their edge; by layer: M6 24 M4 136 M7 12 M5 17
+    FAIL notch placement: 0 of 93 buffers stay in the notch after legalizing, the farthest moved 37.5 um
+    PASS wrapper routed to every pin, the notch pins across the notch: 282 nets, 0 unrouted, 0 markers
+    PASS netlist chiusi_ldpc: 46397 cells and 6 macros linked, 189 ports, 0 abstract pins without a port, 0 ports without a pin
+    FAIL model SS against flat: 188 ports, worst difference 276.8 ps setup, 8.5 ps hold, 0 unmatched (tolerance 5 ps); over: in_valid setup +9.9, in_valid hold -8.5, rst_n setup +276.8
+    FAIL model FF against flat: 188 ports, worst difference 158.3 ps setup, 3.8 ps hold, 0 unmatched (tolerance 5 ps); over: in_valid setup +5.6, rst_n setup +158.3
+    FAIL sta shift SS: 10 of 188 ports timed, 1 held constant (scan_en)
+    PASS router func SS: 188 of 188 ports timed, 0 held constant ()
+    PASS router shift SS: 187 of 188 ports timed, 1 held constant (scan_en)
+    views check: 4 failed
+
+The same four items fail as in run 18, for the reasons given below: no
+abstract can give a placer the L, ``rst_n``'s one-period bound has no form
+in a Liberty model, the two timers differ on ``in_valid``, and sta passes no
+clock edge through a clock gate whose test enable is held at 1. On the
+release layout ``in_valid`` also differs at setup, by 9.9 ps at SS and
+5.6 ps at FF, the model again on the safe side at hold and optimistic at
+setup. Worst slack of each port group in ps, flat and model, sta on the
+release's SPEF with the views' func SDC:
+
+=========================  ======  ======  ======  ======  ======  ======  ======  ======
+ports                      SS setup        SS hold         FF setup        FF hold
+-------------------------  --------------  --------------  --------------  --------------
+\                          flat    model   flat    model   flat    model   flat    model
+=========================  ======  ======  ======  ======  ======  ======  ======  ======
+``in_data``                +252.9  +252.8  +4.2    +4.2    +402.6  +402.7  -6.6    -6.7
+``in_tag``                 +363.0  +362.9  +7.9    +8.0    +443.9  +444.0  -2.3    -2.3
+``in_valid``               +179.0  +188.9  +39.6   +31.0   +348.4  +354.1  +10.6   +6.8
+``in_first/last/config``   +376.4  +376.3  +5.7    +5.7    +452.4  +452.4  -3.4    -3.4
+``in_ready``               +279.2  +279.2  +204.0  +203.7  +412.6  +412.5  +97.2   +97.1
+``out_ready``              +219.2  +219.1  +51.4   +51.4   +323.7  +323.7  +19.5   +19.4
+``out_data``               +210.3  +210.1  +146.6  +146.3  +328.2  +328.0  +75.7   +75.7
+``out_tag``                +217.4  +217.6  +154.3  +154.2  +329.9  +329.7  +76.6   +76.6
+``out_valid/first/...``    +203.7  +203.5  +151.6  +151.6  +320.6  +320.3  +77.7   +77.7
+``rst_n``                  +249.1  +526.0  none    none    +386.0  +544.3  none    none
+``scan_en``                +96.5   +96.5   +41.8   +41.8   +282.6  +282.6  +22.1   +22.1
+``scan_in``                +273.9  +273.8  +54.3   +54.4   +411.6  +411.6  +10.4   +10.3
+``scan_out``               +180.8  +180.5  +131.7  +131.4  +311.7  +311.4  +60.3   +60.3
+=========================  ======  ======  ======  ======  ======  ======  ======  ======
+
+Apart from ``rst_n`` and ``in_valid`` the model agrees with the flat block
+within 0.3 ps at SS and FF. Under the views' func SDC the stream inputs'
+hold at FF reads negative, down to -6.6 ps at ``in_data``, in both the flat
+block and the model. The SDC writes each port delay against one reference
+register, ``g_cnu[0].g_low.u_cnu.m_valid[0]``, the one at the registers'
+mean arrival in the session that wrote it, and sta takes that register's
+early arrival for a minimum delay and its late one for a maximum. At FF its
+early arrival is 159.9 ps against the registers' mean of 176.4 ps, so the
+inputs' hold reads 16.5 ps worse than from the mean, where the
+specification's budgets count from. Sign-off counts from the mean in each
+corner's own session, and its hold check passed at FF with +9.3 ps at worst
+(run 24). A top that times the block against the views' SDC must count the
+port delays from the mean (310.7 ps at SS and 176.4 ps at FF, the
+integration notes), or allow for this difference. It stands as a limit of
+the delivered SDC.
+
+The rest of this record is run 18, the first build of these views, on run
+07's layout.
+
 
 Chip integration gets chiusi_ldpc as a hard block: its GDS, a LEF abstract,
 the routed netlist, the constraints of both modes, a timing model and SPEF

@@ -1,0 +1,434 @@
+Chiusi-LDPC integration notes
+=============================
+
+Chiusi-LDPC is hardened as one flat block, ``chiusi_ldpc``, on ASAP7. It has
+one clock at 1.0625 GHz (941.176 ps), an L-shaped outline whose notch holds
+the frame distributor, and a power mesh on M8 and M9. The chip places the
+block, drives clock, reset and scan from the west, takes the decoded stream
+on the south edge and feeds the mesh from bumps above it.
+
+Figures measured on the layout come from run 24, the release run of ``make
+signoff`` from a clean checkout, and each of them says "run 24". The other
+figures are the specification's.
+
+Outline
+-------
+
+The die is a six-point L, a bounding box of 201.690 x 134.460 um with its
+northeast quarter removed. The origin is the southwest corner. The outline
+was fixed at RTL freeze, and run 24's DEF has these corners:
+
+======  ============  ============  =======================================
+corner  x (um)        y (um)        where
+======  ============  ============  =======================================
+1       0.000         0.000         southwest
+2       201.690       0.000         southeast
+3       201.690       67.230        east end of the notch's south edge
+4       100.872       67.230        notch corner, the inner corner of the L
+5       100.872       134.460       north end of the notch's inner edge
+6       0.000         134.460       northwest
+======  ============  ============  =======================================
+
+The notch is 100.818 x 67.230 um, and the L covers 20,341.2 um2 of the
+27,119.2 um2 bounding box (run 24). Cells stay inside a core 2.16 um in from
+each edge, the notch's edges included.
+
+Pins
+----
+
+The 189 signal pins sit on three edges (run 24). The input stream is on the
+notch's inner edge, the output stream on the south edge, and clock, reset
+and scan on the west edge. The notch pins are spread evenly over their span
+and snapped to M4 tracks. The router placed the west and south pins next to
+the cells that they serve, on the tracks of two layers and at irregular
+spacing. The exact shapes are in the abstract and the final DEF.
+
+.. list-table:: Pins by edge (run 24)
+   :header-rows: 1
+   :widths: 16 34 8 16 12 14
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span (um)
+     - spacing (um)
+   * - notch, x = 100.872, facing east
+     - ``in_valid``, ``in_ready``, ``in_first``, ``in_last``,
+       ``in_config``, ``in_tag[7:0]``, ``in_data[79:0]``
+     - 93
+     - M4, 0.200 x 0.024 um, ending at the edge
+     - y 94.428 to 132.252
+     - 0.384 or 0.432 (8 or 9 tracks), 0.411 on average
+   * - south, y = 0
+     - ``out_valid``, ``out_ready``, ``out_data[15:0]``, ``out_first``,
+       ``out_last``, ``out_unconverged``, ``out_tag[7:0]``
+     - 29
+     - M5 (17), M7 (12)
+     - x 45.708 to 51.948
+     - at least 0.096 on M5 and 0.128 on M7
+   * - west, x = 0
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[31:0]``,
+       ``scan_out[31:0]``
+     - 67
+     - M4 (43), M6 (24)
+     - y 3.856 to 96.684
+     - at least 0.096 on M4 and 0.128 on M6
+
+From south to north the notch pins run ``in_valid``, ``in_ready``,
+``in_first``, ``in_last``, ``in_config``, ``in_tag[0]`` to ``in_tag[7]`` and
+``in_data[0]`` to ``in_data[79]``, from ``in_valid`` at y = 94.428 um to
+``in_data[79]`` at y = 132.252 um (run 24). The notch edge below them, from
+the notch corner up to y = 94.2 um, has no pins because the register-file
+fence lies behind it.
+
+All 29 south pins lie at x = 45.708 to 51.948 um, next to the output queue
+(run 24). On the west edge ``clk`` is on M6 at y = 51.088 um, ``scan_en`` on
+M4 at y = 50.316 um and ``rst_n`` on M4 at y = 75.084 um. The ``scan_in``
+pins lie at y = 3.856 to 96.684 um and the 32 ``scan_out`` pins at
+y = 66.348 to 68.076 um, each next to its chain's end (run 24). The west
+edge above y = 96.7 um is kept free beside the posterior SRAMs.
+
+Input stream and port budgets
+-----------------------------
+
+The frame distributor abuts the notch. Its 93 stream pins must face the
+block's on M4 at the same heights, so that each pair joins by abutment or by
+a short M4 wire inside the notch. Nothing else of the block reaches into the
+notch. Both streams are registered at the boundary on the block's side, and
+the handshakes are given in the interface specification, section Streams.
+
+The specification budgets each boundary path within one period of
+941.176 ps, counted from the mean clock arrival at the block's registers. The
+neighbour's share is the external delay below, and the block keeps the rest,
+from which its setup uncertainty of 28 ps is also taken.
+
+.. list-table:: Boundary budgets in mode ``func`` (the specification's)
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - ports
+     - into the block
+     - neighbour's share
+     - block's share
+   * - ``in_valid``, ``in_data``, ``in_first``, ``in_last``,
+       ``in_config``, ``in_tag``
+     - yes
+     - 376 ps from its clock edge to the notch pin
+     - 565.2 ps from the pin to the capture register
+   * - ``in_ready``
+     - no
+     - 376 ps from the notch pin to its capture register, setup included
+     - 565.2 ps from the clock edge to the pin
+   * - ``out_valid``, ``out_data``, ``out_first``, ``out_last``,
+       ``out_unconverged``, ``out_tag``
+     - no
+     - 470 ps from the south pin to the RS decoder's capture register,
+       setup included
+     - 471.2 ps from the clock edge to the pin
+   * - ``out_ready``
+     - yes
+     - 470 ps from its clock edge to the south pin
+     - 471.2 ps from the pin to the capture register
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - yes
+     - 376 ps
+     - 565.2 ps
+   * - ``scan_out``
+     - no
+     - 470 ps
+     - 471.2 ps
+
+Hold is budgeted at zero on both sides. The block takes its inputs as
+changing no earlier than the clock edge, and its outputs change no earlier
+than the edge either. The constraints drive the inputs through a
+``BUFx2_ASAP7_75t_R`` and load ``in_ready`` with 4 fF and the other outputs
+with 10 fF. A neighbour that drives more weakly or loads more heavily must
+say so. In mode ``shift`` each port takes 2 ns of the 10 ns period.
+
+Because the budgets count from the registers' mean arrival, the distributor's
+and the RS decoder's boundary registers must be clocked at that mean (section
+Clock), and any skew between them and it comes out of the neighbour's share.
+On the block's side the port registers lie within 34.9 ps of the mean at SS,
+against sign-off's limit of 47.1 ps, and the outputs meet their budget with at
+least +188.7 ps of setup slack at SS and +58.8 ps of hold slack at FF
+(run 24).
+
+Clock
+-----
+
+``clk`` is the only clock. It feeds one tree of buffers and clock gates, built
+for the slow and the fast corner with a skew target of 30 ps. The jitter of
+the chip's clock at ``clk`` must stay within the block's uncertainty of 28 ps
+for setup and 8 ps for hold.
+
+The insertion delay below was measured on run 24's final database with its
+extracted parasitics and the 5% OCV derates, as the early and late arrival
+of the rising edge at each register clock pin and each SRAM clock pin:
+
+.. list-table:: Clock arrival in ps (run 24)
+   :header-rows: 1
+   :widths: 24 10 11 11 11 11 11 11
+
+   * - sinks
+     - corner
+     - early min
+     - early mean
+     - early max
+     - late min
+     - late mean
+     - late max
+   * - 10,241 register clock pins
+     - SS
+     - 261.5
+     - 283.5
+     - 317.8
+     - 308.8
+     - 338.0
+     - 374.5
+   * - 10,241 register clock pins
+     - FF
+     - 148.0
+     - 161.6
+     - 182.9
+     - 175.4
+     - 191.2
+     - 214.3
+   * - 12 SRAM clock pins
+     - SS
+     - 230.5
+     - 280.1
+     - 333.8
+     - 273.6
+     - 333.8
+     - 396.0
+   * - 12 SRAM clock pins
+     - FF
+     - 126.8
+     - 159.4
+     - 188.8
+     - 149.2
+     - 187.8
+     - 221.3
+
+The spread over the register clock pins is 65.7 ps late and 56.3 ps early at
+SS, and 38.8 ps late and 34.9 ps early at FF (run 24); it includes the
+branches behind the 930 clock gates. The top balances the block as one sink
+whose insertion delay is the registers' mean, midway between early and
+late, which is 310.7 ps at SS and 176.4 ps at FF (run 24). The same mean is
+the reference of the port budgets.
+
+Each SRAM's ``rclk`` and ``wclk`` is driven through a clock gate in the
+memory wrapper and a ``BUFx16f``, fed from the tree beside one of its leaves
+(the specification, section Clocks, modes and gating), rather than balanced
+with the registers. At SS they arrive from 64.4 ps before the registers'
+late mean (``u_msg_store.g_macro[1]``) to 58.0 ps after it
+(``u_post_store.g_macro[1]``), and at FF from 42.1 ps before to 30.1 ps
+after (run 24). Their paths are internal and timed in sign-off, so the top
+need not balance them.
+
+The script ``flow/clock_report.tcl`` measures these figures on the final
+database. It runs with the router like the layout stages of the Makefile,
+with the same environment (``FLOW_RESULTS``, ``FLOW_SDC``, ``FLOW_THREADS``),
+and writes ``clock_arrival.txt`` and ``clock_arrival_pins.tsv`` to
+``CLOCK_REPORT_DIR``, or else to the layout's reports folder. It stops with
+an error when a loaded net has no extracted parasitics.
+
+Reset
+-----
+
+``rst_n`` is active low and may be asserted and released at any time
+relative to ``clk``. Its assertion reaches the two-stage synchronizer
+``ldpc_reset_sync`` at once, its release is resynchronized there, and a
+registered reset tree carries it to the other flip-flops as a synchronous
+reset. ``rst_n`` must stay low for at least four rising edges of ``clk``,
+with ``clk`` running. The synchronizer's two flip-flops
+(``u_reset_sync.first_stage`` and ``u_reset_sync.rst_n_sync``) have an
+asynchronous reset and are the only flip-flops outside the scan chains.
+
+In mode ``func`` ``rst_n`` takes 376 ps of input delay like the other west
+inputs, and the constraints bound its path to both synchronizer stages to one
+period, so that an assertion reaches both within a cycle. Removal is not
+checked there, because the release is resynchronized. The slack on that
+bound is +212 ps at SS (run 24). What the ports do during and after a reset
+is given in the interface specification, section Reset.
+
+Scan
+----
+
+Every flip-flop but the synchronizer's two is a scan flip-flop, 10,239 in
+all, stitched by location into 32 chains against the specification's limit
+of 350 flip-flops a chain. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 6 hold the register file's 2,240 flip-flops
+inside its fence, and chains 7 to 31 the other 7,999. Each set is cut into
+bands from south to north, and each chain runs east along the lower half of
+its band and back west along the upper half, which brings both ends to the
+west edge.
+
+======  =========================================  ==========  ==============
+chain   ports                                      flip-flops  output
+======  =========================================  ==========  ==============
+0-30    ``scan_in[k]`` to ``scan_out[k]``          320 each    as shifted in
+31      ``scan_in[31]`` to ``scan_out[31]``        319         inverted
+======  =========================================  ==========  ==============
+
+The lengths are run 24's. The scan flip-flop (``SDFHx1``) has only an
+inverting output. A chain of even length therefore returns its bits as they
+were shifted in, and chain 31 returns them inverted.
+
+Shift runs at 100 MHz (mode ``shift``, 10 ns) with ``scan_en`` held at 1.
+``scan_en`` selects the scan input of the scan flip-flops, and it is the
+test enable of all 930 clock gates, the twelve SRAM clock gates among them
+(run 24). In shift all gates are therefore open and all flip-flops and both
+clocks of each SRAM are clocked, and the SRAM contents are undefined
+afterwards. In mode ``func`` ``scan_en`` must be held low. It is timed there
+as a west input with 376 ps, so it can change at a clock edge like any
+other input.
+
+In run 24 mode ``shift`` met setup with +7.55 ns at SS and hold with +9.3 ps
+at FF, and all 32 chains shifted in the scan simulation of the final
+netlist.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. The grid
+is as follows (run 24):
+
+=====  ==========  =========  ============================  ===============================
+layer  direction   width      pitch                         role
+=====  ==========  =========  ============================  ===============================
+M1-M2  along rows  0.018 um   each row                      followpins
+M5     vertical    0.12 um    5.4 um, 1.08 um over SRAMs    straps, and the SRAMs' grid
+M6     horizontal  0.288 um   5.4 um                        straps
+M7     vertical    0.544 um   10.8 um                       joins M6 to M8 only
+M8     horizontal  2.0 um     6 um for each rail            mesh
+M9     vertical    2.0 um     6 um for each rail            mesh and the supply pins
+=====  ==========  =========  ============================  ===============================
+
+On M8 the VDD straps lie at y = 6.16 + 6n um and the VSS straps at
+y = 3.16 + 6n um, and on M9 VDD lies at x = 8.16 + 6n um and VSS at
+x = 5.16 + 6n um. The two rails alternate 3 um apart (run 24). The M9
+straps are the block's ``VDD`` and ``VSS`` pins in the abstract. They run from
+y = 2.151 um to 132.309 um west of the notch and to 66.230 um east of it.
+
+Sign-off computes the block's static drop with ideal supplies at bump sites,
+which are an assumption about the chip and therefore a requirement on it.
+The chip must feed the mesh at these sites: a 16 um pad on a 50 um pitch for
+each rail, with VSS's grid through (12.5, 17) um and VDD's offset from it by
+25 um in x and in y, so that the rails alternate. Each pad feeds the M9
+straps of its rail that lie wholly under it, at four points 4 um apart.
+Sites whose pad would leave the L are dropped, which leaves six VDD and
+eight VSS sites. ``make bump-sources`` writes the feed points from these
+figures (``BUMP_PITCH``, ``BUMP_PAD``, ``BUMP_VDD``, ``BUMP_VSS``).
+
+====  =============================================================  ======
+rail  pad centres (um)                                               points
+====  =============================================================  ======
+VDD   (37.5, 42), (37.5, 92), (87.5, 42), (87.5, 92), (137.5, 42),   60
+      (187.5, 42)
+VSS   (12.5, 17), (12.5, 67), (12.5, 117), (62.5, 17), (62.5, 67),   68
+      (62.5, 117), (112.5, 17), (162.5, 17)
+====  =============================================================  ======
+
+In run 24 the block draws 48.3 mW in the sustained workload at SS, 29.8 mW of
+it in the six SRAMs with the specification's 1.5 mW each. With ideal
+supplies at the sites its static drop is 1.84% (11.6 mV) on VDD, worst at
+the north-west posterior SRAM (``u_post_store.g_macro[0]``, at (6.3, 115.7)
+um), and 1.48% (9.35 mV) on VSS, worst at the east message SRAM
+(``u_msg_store.g_macro[1]``). Both rest on the SRAMs' typical views and are
+estimates.
+
+The drop depends on where the bumps stand. The same map placed at four other
+origins over the same layout gave 1.90% and 1.93% with the north-west
+SRAM's nearest bump of a rail 44.6 um away, and 2.13% on VSS at 46.4 um,
+where only four VSS bumps lie inside the L (runs 20 to 23). The chip must
+therefore place a bump of each rail within 40 um of (6.3, 115.5) um, on a
+grid no coarser than the one above, or compute the block's drop again with
+its own bump map (``make bump-sources`` and the sign-off command).
+
+The chip's drop from its supply to the bumps adds to the block's, and the
+specification allows 2% of the supply on each rail (12.6 mV) for the two
+together. The chip's grid must therefore stay within 0.16% (1.0 mV) on VDD
+and 0.52% (3.3 mV) on VSS at the bumps that feed the block, with the bump
+map above.
+
+Routing over the block
+----------------------
+
+The block's signals use M1 to M7, and in run 24 no signal wire lies on M8 or
+M9. M8 and M9 carry the block's power mesh and nothing else. The top must
+route nothing over the block on M1 to M7. On M8 and M9 it may only bring the
+chip's ``VDD`` and ``VSS`` down to the block's mesh, joining straps of the same
+rail. Chip signals and other nets must go around the L.
+
+SRAM timing views
+-----------------
+
+The six SRAMs (four ``fakeregfile_128x64`` and two ``fakeregfile_64x64``) have
+a typical timing view only, which serves all corners. The constraints
+therefore derate their cell delays by 10% early and 40% late (0.90 and 1.40),
+in place of the 5% OCV of the other cells. Every figure on an SRAM path is an
+estimate, and so are the SRAM clock arrivals above, the power and the drop.
+The block's hand-off timing models carry the same estimates.
+
+Limits and open items
+---------------------
+
+In run 24 the block meets setup in mode ``func`` with +65.1 ps at SS, and
+hold with +31.6 ps at SS and +9.3 ps at FF, after the 8 ps hold uncertainty.
+The +9.3 ps at FF is the block's internal hold margin. Its worst path is a
+scan link inside the register file, from ``u_post_rf.g_entry[8].value[79]``
+to ``u_post_rf.g_entry[4].value[79]``, timed in mode ``func`` because
+``scan_en`` is left free there. Flat timing at the chip can read hold inside
+a block a few ps worse than the block's own timing, and this margin is what
+the block leaves for it. Sign-off ended SIGNOFF PASS in run 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - item
+     - figure (run 24)
+     - for the chip
+   * - static drop
+     - VDD 1.84%, VSS 1.48% with the assumed bump map
+     - 0.16% on VDD and 0.52% on VSS left for the chip's grid, and a bump
+       of each rail within 40 um of (6.3, 115.5) um
+   * - the notch
+     - the abstract's size is the bounding box, with M1 to M8 obstructed
+       over the L only; the kit's technology LEF has no OVERLAP layer, so no
+       abstract can give a placer the L
+     - the distributor's cells cannot be legalized into the notch against
+       the block by a placer that takes a block as its bounding box; place
+       the distributor as a block of its own, or give the placer the L
+   * - ``rst_n`` in the timing models
+     - its one-period bound is a ``set_max_delay`` that a Liberty model
+       cannot hold
+     - the top bounds ``rst_n`` to the block's pin itself
+   * - ``in_valid`` hold in the models
+     - the router's timer, which writes the models, reads 8.5 ps less hold
+       and 9.9 ps more setup slack at SS than OpenSTA on the flat block
+       (run 25)
+     - the models are pessimistic at hold and optimistic at setup there
+   * - the views' func SDC
+     - every port delay counts from one reference register, whose early
+       arrival sta takes for a minimum delay: at FF 159.9 ps against the
+       registers' mean of 176.4 ps, so the inputs' hold reads down to
+       -6.6 ps there (run 25)
+     - count the port delays from the registers' mean, as the budgets do
+   * - SRAM paths
+     - typical-only views, derated
+     - every figure on an SRAM path is an estimate
+
+Hand-off views
+--------------
+
+``make views`` writes every view into ``build/views/``: the merged GDS, the
+abstract (LEF), the timing models and SPEF at SS and FF, the netlist, each
+mode's constraints written out resolved, and the register file's
+wire-length report. The timing models come from constraints without the
+port driving cell, which the chip gives itself. The models' clock-to-output
+arcs carry no derate, so the top applies its own OCV to them.
+``make views-check`` reads each view back (run 25, in the record of runs 18
+and 25).
