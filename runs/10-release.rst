@@ -23,8 +23,13 @@ The sign-off command ended::
 
 In a clean checkout the locked limits have no copy beside it to be compared
 with, so the lock check had nothing to judge there. It passes in the
-working checkout (``signoff lock``), and so does the release run of the
-sign-off command on the same layout (run 26).
+working checkout (``signoff lock``). The sign-off command's release run,
+``signoff run signoff/chiusi_ldpc.toml --release``, ran on the same layout
+in the working checkout at commit 91b7f49, whose design files are
+4dfb5d6's, in 25 min 12 s (run 26)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS chiusi_ldpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The project's own checks, in the order that ``make signoff`` runs them:
 

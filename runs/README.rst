@@ -34,6 +34,9 @@ run  commit       stage reached     WNS (ps)    TNS (ps)    hold        overflow
 21   4aeaf79      power, ir         +54.8       0           +9.9        0         186 router  9,603
 22   4aeaf79      power, ir         +54.8       0           +9.9        0         186 router  9,603
 23   4aeaf79      power, ir         +54.8       0           +9.9        0         186 router  9,603
+24   4dfb5d6      sign-off (whole)  +65.1       0           +9.3        0         0           9,603
+25   4dfb5d6      views read-back   +65.1       0           +9.3        0         0           9,603
+26   91b7f49      sign-off release  +65.1       0           +9.3        0         0           9,603
 ===  ===========  ================  ==========  ==========  ==========  ========  ==========  =====
 
 From run 02 on, overflow counts gcell edges over their real capacity at the
@@ -69,4 +72,11 @@ own at SS and FF; the later stages' logs of runs 10, 11 and 13 to 15 were
 overwritten by the next run, so their overflow, markers and area were not
 kept. Runs 12, 16, 17 and 19 left the same 186 router markers at the notch
 pins, and sign-off's routing check found none on run 16.
+
+Run 24 is the release run, ``make signoff`` from a clean checkout of commit
+4dfb5d6 (10-release.rst). Run 25 reads its views back (08-views.rst), and
+run 26 is the sign-off command's release run on the same layout in the
+working checkout at commit 91b7f49, whose design files are 4dfb5d6's. ``layout.png`` is run 24's
+``build/flow/pictures/final_routes.png`` from ``make pictures``, scaled to
+800 pixels wide with ImageMagick's ``convert``.
 
