@@ -508,11 +508,11 @@ Clocks, modes and gating
 
 There is one clock, ``clk``. Mode ``func`` runs it at 941.176 ps and mode
 ``shift`` at 10 ns with ``scan_en`` at 1. Setup uncertainty is 28 ps and hold
-uncertainty 8 ps in both, and timing takes 5% OCV on cells and nets. The
-SRAMs have a typical view only, so the constraints derate them by 10% early
-and 40% late, and every figure on an SRAM path is an estimate. Synthesis
-picks the threshold of each cell from LVT, RVT and SLVT; most cells come out
-RVT, and SLVT stays far under the limit of 35%. Clock gates use the kit's ICG cell
+uncertainty 8 ps in both, and timing takes 5% OCV on cells and nets. The SRAMs
+have a typical view only, so the constraints derate them by 10% early and 40%
+late, and every figure on an SRAM path is an estimate. Synthesis picks the
+threshold of each cell from LVT, RVT and SLVT; most cells come out RVT, and
+SLVT stays far under the limit of 35%. Clock gates use the kit's ICG cell
 behind ``ldpc_clock_gate``, whose test enable is ``scan_en``: one per
 register-file entry, one per buffer entry group, and more inferred by
 synthesis.
@@ -532,16 +532,16 @@ read enable and the write clock by the write enable, each through its own
 ``ldpc_clock_gate`` with ``scan_en`` as test enable. The macros' view charges
 1.345 pJ for every rising and every falling edge on ``rclk`` and on ``wclk``,
 so with both pins on ``clk`` each macro drew about 5.7 mW at 1.0625 GHz
-whether it was accessed or not, about 34 of the block's 62 mW in sign-off
-(run 07). The gate's latch takes the enable while ``clk`` is low, so the
-enable must be set up at the gate, one gate delay ahead of the macro's pin,
-just as the address is set up at the macro. The enables also stay on the
-macros' ``ren_in`` and ``wen_in``. A read therefore still returns the
-addressed word one cycle after the address, the output still holds while no
-read is made, and a write with the enable low still changes nothing. In shift mode ``scan_en`` opens all twelve
-gates, as it opens every other gate, and the macros' contents are then
-undefined. This change was made after RTL freeze because of the sign-off
-report on static IR drop, whose worst points on both rails lay on the
+whether it was accessed or not, about 34 of the block's 62 mW in sign-off (run
+07). The gate's latch takes the enable while ``clk`` is low, so the enable
+must be set up at the gate, one gate delay ahead of the macro's pin, just as
+the address is set up at the macro. The enables also stay on the macros'
+``ren_in`` and ``wen_in``. A read therefore still returns the addressed word
+one cycle after the address, the output still holds while no read is made, and
+a write with the enable low still changes nothing. In shift mode ``scan_en``
+opens all twelve gates, as it opens every other gate, and the macros' contents
+are then undefined. This change was made after RTL freeze because of the sign-
+off report on static IR drop, whose worst points on both rails lay on the
 SRAMs.
 
 The gates sit at the root of each macro's clock branch. The RTL's gate is
