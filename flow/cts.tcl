@@ -48,11 +48,12 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew
 # the register tree, so that the SRAM sees about the registers' arrival. The
 # pins lie at the top of the macro, up to 56 um from that leaf, and take 25 fF
 # each, which the RTL's small gate cannot drive within the slew target, so a
-# BUFx12 beside the gate drives the pin. Placed at the leaf, the buffer's long
-# wire gave 64.7 ps at the pin, and placed at the pin the tree's net gave 61.8
-# at the gate (run 09), so the pair stands halfway. Leaf buffers are those
-# that drive register clock pins, and only those with no clock gate above them
-# serve.
+# buffer ($sram_clock_buffer) beside the gate drives the pin. Placed at the
+# pin, the tree's net gave 61.8 ps at the gate (run 11), and placed at the
+# leaf, the buffer's long wire gave 64.7 ps at the pin (run 13), so the pair
+# stands a third of the way from the leaf, with a BUFx16f (run 16). Leaf
+# buffers are those that drive register clock pins, and only those with no
+# clock gate above them serve.
 proc drives_registers {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![[[$iterm getInst] getMaster] isBlock]} {

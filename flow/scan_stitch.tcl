@@ -37,16 +37,18 @@ proc snake {band} {
     concat [by_axis x [lrange $band 0 [expr {$half - 1}]]] [lreverse [by_axis x [lrange $band $half end]]]
 }
 
-set chain_orders {}
-set by_height [by_axis y $rf_flops]
-for {set chain 0} {$chain < $rf_chains} {incr chain} {
-    set band [lrange $by_height [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
-    lappend chain_orders [snake $band]
+# Chains of one set: bands of equal count from south to north
+proc banded_chains {flops chains length} {
+    set by_height [by_axis y $flops]
+    set orders {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend orders [snake [lrange $by_height [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
+    }
+    return $orders
 }
-set by_height [by_axis y $other_flops]
-for {set chain 0} {$chain < $other_chains} {incr chain} {
-    lappend chain_orders [snake [lrange $by_height [expr {$chain * $other_length}] [expr {($chain + 1) * $other_length - 1}]]]
-}
+
+set chain_orders [concat [banded_chains $rf_flops $rf_chains $chain_length] \
+    [banded_chains $other_flops $other_chains $other_length]]
 
 # The net on a pin, made where the pin has none
 proc net_of {iterm name} {
