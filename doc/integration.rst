@@ -213,10 +213,11 @@ of the rising edge at each register clock pin and each SRAM clock pin:
 
 The spread over the register clock pins is 65.7 ps late and 56.3 ps early at
 SS, and 38.8 ps late and 34.9 ps early at FF (run 24); it includes the
-branches behind the 930 clock gates. The top balances the block as one sink
-whose insertion delay is the registers' mean, midway between early and
-late, which is 310.7 ps at SS and 176.4 ps at FF (run 24). The same mean is
-the reference of the port budgets.
+branches behind the 930 clock gates. Its cause is given in the
+specification, section Clocks, modes and gating. The top balances the block
+as one sink whose insertion delay is the registers' mean, midway between
+early and late, which is 310.7 ps at SS and 176.4 ps at FF (run 24). The
+same mean is the reference of the port budgets.
 
 Each SRAM's ``rclk`` and ``wclk`` is driven through a clock gate in the
 memory wrapper and a ``BUFx16f``, fed from the tree beside one of its leaves

@@ -525,7 +525,22 @@ the register-file fence. Sign-off reads a mean register clock arrival of
 between a port register and the mean (the limit is 47.1 ps, 5% of the
 period), and 28.4 ps of clock-pin slew at TT. The flow's own report at SS
 puts the worst clock pin at 59.7 ps, a gate pin of ``u_msg_store.g_macro[0]``,
-against the tree's target of 60 ps (run 24).
+against the tree's target of 60 ps (run 24). In run 24's layout, read on
+its extracted wires, the late arrivals at SS lie within 21.2 ps over the 385
+ungated registers and within 16.4 ps behind any one clock gate, but the mean
+arrival behind one gate differs from that behind another by up to 58.5 ps,
+and this makes the spread of 65.7 ps over the register clock pins. The tree
+builder clocks a gate earlier the more buffer levels follow it (the 918
+register gates' clock pins arrive from 221 to 319 ps), and the spread is
+where this falls short. The five register-file entries whose gates drive two
+buffer levels (entries 2, 7, 10, 11 and 14) take 111 to 118 ps below the gate
+against 75 to 85 ps for the other eleven, yet their gates are clocked at most
+14 ps earlier, so their 560 flip-flops arrive 15.5 to 36.5 ps after the
+registers' late mean of 338.1 ps, while the early end (29.2 ps before it) is
+check-node unit registers within 34 um of the south edge. The clock-tree
+stage's DEF of the same layout, timed on placement estimates, already
+spreads these pins over 70.6 ps with the same entries latest, so routing did
+not cause the spread.
 
 Each SRAM wrapper also gates the macro's two clocks, the read clock by the
 read enable and the write clock by the write enable, each through its own

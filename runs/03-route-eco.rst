@@ -4,8 +4,8 @@ Run 03: routing, the notch pins and the routed ECO
 The router of the place-and-route tool left 186 markers, two at each of the
 93 input pins on the notch's inner edge (an end-of-line spacing and a short
 against an obstruction at x = 100.872 um). It takes the area outside the L
-for an obstruction. We checked the routed DEF with OpenROAD's own checker
-over the notch's edge (x 90 to 110 um, y 60 to 134 um)::
+for an obstruction. OpenROAD's own checker, run on the routed DEF over the
+notch's edge (x 90 to 110 um, y 60 to 134 um), reported two markers::
 
     violation type: Lef58EolKeepOut    srcs: net:_17605_ net:net989     (92.32, 105.74) on M3
     violation type: Corner Spacing      srcs: net:net2195 net:u_post_rf._06854_  (95.57, 89.77) on M2
@@ -17,11 +17,11 @@ stay on their M4 tracks at the notch's edge, and the router's 186 markers
 are counted as its own.
 
 The route stage repaired timing on global routes and reported on
-extracted wires. We first read the extraction without loading it into the
-timer, so the route and ECO reports showed slack with no wires. Once the
-SPEF was written and read back for each corner, the route stage with one
-clock buffer per SRAM showed a real setup miss, which the ECO stage then
-repaired (922 cells changed, 1,806 nets routed again)::
+extracted wires. At first the stages read the extraction without loading
+it into the timer, so the route and ECO reports showed slack with no wires.
+Once the SPEF was written and read back for each corner, the route stage
+with one clock buffer per SRAM showed a real setup miss, which the ECO stage
+then repaired (922 cells changed, 1,806 nets routed again)::
 
     route       worst setup slack -28.8 ps, total -286.4 ps, 10 endpoints; worst hold 8.7 ps
     eco         worst setup slack 34.1 ps, total 0.0 ps; worst hold 10.1 ps

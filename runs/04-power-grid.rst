@@ -12,9 +12,9 @@ drop was far over the specification's 2%::
 
 Sign-off counts 62.5 mW, of which 44.2 mW are the six SRAMs: their Liberty's
 internal power plus the 1.5 mW each that the limits add, so about 7 mW or
-11 mA a macro. The average drop on VSS was already 14.2 mV (2.3%). We reran
-sign-off's own drop script on the same database with a feed on every M9
-strap every 10 um. That gave 2.3 mV on average and 19.2 mV at worst (3.1%),
+11 mA a macro. The average drop on VSS was already 14.2 mV (2.3%). Sign-off's
+own drop script, run again on the same database with a feed on every M9
+strap every 10 um, gave 2.3 mV on average and 19.2 mV at worst (3.1%),
 so both the spread from the bumps across the M8 and M9 mesh and the stack
 down to the SRAMs' M4 rails were too resistive.
 

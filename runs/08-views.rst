@@ -72,9 +72,9 @@ Chip integration gets chiusi_ldpc as a hard block: its GDS, a LEF abstract,
 the routed netlist, the constraints of both modes, a timing model and SPEF
 at the slow and fast corners, and the register file's wire-length report.
 ``make views`` now writes all of them into ``build/views/``, and ``make
-views-check`` reads each one back into the tool that will use it. We built
-and checked them from the routed database of run 07's layout (commit
-6c8a175, ``build/flow/final.odb`` with its DEF, netlist and GDS). The final
+views-check`` reads each one back into the tool that will use it. Both ran
+on the routed database of run 07's layout (commit 6c8a175,
+``build/flow/final.odb`` with its DEF, netlist and GDS). The final
 views will be rebuilt from a later layout, so every figure below is run
 07's. ``make views`` and ``make views-check`` took 2 min 39 s together,
 starting from an empty folder.
@@ -124,11 +124,11 @@ edge (y = 67.23 um) lay 0.066 um below ``scan_out[23]`` on M4, under the
 wide-metal spacing of 0.072 um. A wrapper routed with the plain L showed
 one marker there. The script therefore raises a layer's notch floor, only
 where a west pin lies that close, until the cut runs through a pin, here by
-0.078 um on M4. We tried overlapping rectangles, a polygon and rectangles
-pulled back from the pin first; the router cut the obstruction at the same
-place each time.
+0.078 um on M4. Overlapping rectangles, a polygon and rectangles pulled back
+from the pin were tried first, and the router cut the obstruction at the
+same place with each of them.
 
-We placed the wrapper in a die of its own, 17.28 um larger on each side,
+The wrapper was placed in a die of its own, 17.28 um larger on each side,
 with the block fixed, a buffer on each of the 93 notch pins started in the
 notch, and 282 nets routed on M2 to M7:
 
@@ -150,7 +150,7 @@ OVERLAP layer commented out, so an abstract cannot give the placer the L.
 In a trial with six buffers, OpenROAD's legalizer left them in the notch
 once it read a run-time copy of that LEF with the OVERLAP layer and an
 abstract with the L as OVERLAP rectangles, though its placement check then
-reported one padding fault that we did not follow up. The router's own
+reported one padding fault, which was not followed up. The router's own
 legalizer moved them out all the same. The
 delivered abstract has no OVERLAP shapes, because the kit's LEF reports them
 as an undefined layer. How the distributor's cells get into the notch is
@@ -232,8 +232,8 @@ setup). The inputs agree within 0.1 ps but for ``in_valid``'s hold.
 
 Under the views' own reference register the inputs' hold is thin: +3.0 ps at
 SS (``in_tag[0]``) and +1.8 ps at FF (``in_data[39]``) in sta. Sign-off
-chooses its reference register on its own extraction, and we did not repeat
-its port checks here.
+chooses its reference register on its own extraction, and its port checks
+were not repeated here.
 
 The shift SDC reads into sta without a warning, but sta then times no port
 at all, because the reference register sits behind a clock gate whose test
