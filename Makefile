@@ -44,7 +44,7 @@ floorplan: $(FLOW)/1_floorplan.odb
 LAYOUT_ENV = FLOW_RESULTS=$(FLOW) FLOW_SDC=$(SDC) FLOW_NETLIST=$(SYNTH)/chiusi_ldpc.v FLOW_THREADS=$(THREADS)
 
 $(FLOW)/floorplan.sha: $(SYNTH)/chiusi_ldpc.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl \
-		flow/pins.tcl flow/scan_swap.tcl FORCE
+		flow/pins.tcl flow/scan_swap.tcl flow/spares.tcl FORCE
 	$(stamp)
 
 $(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sha

@@ -1,4 +1,4 @@
-# Floorplan of chiusi_ldpc: outline, macros, register-file fence, taps, grid, pins and scan flip-flops
+# Floorplan of chiusi_ldpc: outline, macros, register-file fence, taps, grid, pins, scan flip-flops and spare cells
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -147,6 +147,7 @@ place_stream_pins $notch_x [expr {$fence_y1 + $pin_corner_avoidance}] [expr {$di
 place_edge_pins
 
 source $flow_dir/scan_swap.tcl
+source $flow_dir/spares.tcl
 
 report_design_area
 write_db $results/1_floorplan.odb

@@ -15,10 +15,13 @@ proc report_stage {prefix} {
 }
 
 # Clock pins: the worst slew and the pins over the limit, and each macro's
-# arrival against the registers' mean
+# arrival against the registers' mean. Spare cells hang on no clock.
 proc report_clock_pins {path} {
     set file [open $path w]
-    set pins [get_pins -of_objects [get_cells -hierarchical *] -filter "is_clock==1"]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_clock==1"] {
+        if {![string match spare_* [get_full_name $pin]]} { lappend pins $pin }
+    }
     set worst 0.0
     set worst_pin ""
     set over 0

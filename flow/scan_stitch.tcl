@@ -6,7 +6,7 @@
 set rf_flops {}
 set other_flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     if {[string first "$rf_module." [$inst getName]] == 0} {
         lappend rf_flops $inst
     } else {
@@ -97,13 +97,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $chain_list
 
-# Tie cells and buffers that fed the scan outputs now drive nothing
+# Tie cells and buffers that fed the scan outputs now drive nothing. Spare
+# cells, marked dont_touch, stay.
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
-        if {![string match TIE* $name] && ![string match BUF* $name]} continue
+        if {![string match TIE* $name] && ![string match BUF* $name] || [$inst isDoNotTouch]} continue
         set loads 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -30,6 +30,14 @@ set message_channel 3.0
 set short_row 14.0
 set tap_distance 25.0
 
+# Spare cells, a group at every point of a 17 um grid, in the netlist's
+# main flavour. The kit has no two-input multiplexer, so AO22 with one of the
+# inverters on its select stands in for one.
+set spare_pitch 17.0
+set spare_flavour R
+set spare_group {INVx1 2 BUFx2 1 NAND2x1 1 NOR2x1 1 AO32x1 1 OAI22x1 1 XOR2x2 1 AO22x1 1 SDFHx1 1 ICGx2 1}
+set spare_tie TIELOx1
+
 # Pins
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
@@ -71,10 +79,12 @@ set place_seed 1
 # placement took their longest way from 65 um to 42 um, but counted with each
 # net's whole route one path still had 63.7 um (run 16). At 400 ps it had
 # 54.9 um, and setup gained 23 ps (run 17). At 250 ps the capture registers
-# moved so far from the check-node units that setup lost 90 ps.
+# moved so far from the check-node units that setup lost 90 ps. With six
+# spare groups fixed inside the fence, 400 ps left one path at 63.3 um and
+# 370 ps brought it to 55.8 um (runs 27 and 29).
 set rf_entry_cells u_post_rf.g_entry*
 set rf_capture_cells u_post_rf.g_read*
-set rf_placement_bound 400
+set rf_placement_bound 370
 
 # Clock tree: the slow corner for setup, the fast one for hold as well. The
 # platform's clock wire of 51 ohm/um is replaced by M5, on which the tree runs.
