@@ -250,7 +250,7 @@ bump-sources: $(FLOW)/final.def scripts/bump_sources.py
 
 # Each project check must fail on a bad input
 test:
-	python3 scripts/test_checks.py
+	python3 scripts/test_checks.py --flow $(FLOW)
 
 FORCE:
 

@@ -98,7 +98,9 @@ set core_area [polygon_area [list [list $core_x0 $core_y0] [list $core_x1 $core_
 
 # Cell and macro area over the L core. At the floorplan it is the starting
 # utilization, which sets the outline; later it is reported only.
+# Spare cells came after the outline was frozen and stay out of the figure.
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt 0
@@ -107,7 +109,11 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [area_um2 [$inst getBBox]]}]
     } elseif {![physical $master]} {
-        set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + [area_um2 [$inst getBBox]]}]
+        } else {
+            set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+        }
         incr cells
         if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     }
@@ -115,9 +121,11 @@ foreach inst [$block getInsts] {
 set used [expr {($cell_area + $macro_area) / $core_area}]
 if {$stage eq "floorplan"} {
     verdict utilization [expr {abs($used - $utilization) <= $utilization_tolerance}] \
-        [format "%.2f%% of the L core of %.1f um2 (target %.0f%%)" [expr {100 * $used}] $core_area [expr {100 * $utilization}]]
+        [format "%.2f%% of the L core of %.1f um2 (target %.0f%%), %.1f um2 of spare cells left out" [expr {100 * $used}] \
+            $core_area [expr {100 * $utilization}] $spare_area]
 } else {
-    verdict utilization 1 [format "%.2f%% of the L core of %.1f um2, taps left out" [expr {100 * $used}] $core_area]
+    verdict utilization 1 [format "%.2f%% of the L core of %.1f um2, taps and %.1f um2 of spare cells left out" \
+        [expr {100 * $used}] $core_area $spare_area]
 }
 
 # SLVT at most 35% of the cells
@@ -305,7 +313,9 @@ proc scan_successor {net port} {
     list $next $ended
 }
 if {$stage eq "placed"} {
-    set scan_flops [lmap inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue }]
+    set scan_flops [lmap inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { set inst } else continue
+    }]
     # scan_en reaches every SE through its buffer tree, not inverted
     set enable_nets [dict create [[$block findBTerm scan_en] getNet] 0]
     set pending [dict keys $enable_nets]
@@ -419,6 +429,134 @@ if {$stage eq "global"} {
         [format "%d entry flip-flops, %d over %.0f um; longest %.1f um from %s to %s" \
             $entries $far $rf_wire_limit [um [lindex $worst 0]] [lindex $worst 1] [lindex $worst 2]]
 }
+
+# Spare cells: each group of the floorplan's list in its place and fixed,
+# with the settings' mix, its inputs on its own tie cell and its outputs open,
+# and no point of the rows farther than spare_reach from a group
+set spare_reach 15.0
+set spare_faults {}
+set settings [open [file join [file dirname [info script]] .. flow settings.tcl]]
+set text [read $settings]
+close $settings
+set mix [dict create]
+if {[regexp {set spare_group \{([^\}]*)\}} $text -> group_text] && [regexp {set spare_tie (\S+)} $text -> tie_cell]
+        && [regexp {set spare_flavour (\S+)} $text -> flavour]} {
+    foreach {cell count} [concat $group_text [list $tie_cell 1]] { dict set mix ${cell}_ASAP7_75t_$flavour $count }
+} else {
+    lappend spare_faults "no spare_group, spare_tie or spare_flavour in flow/settings.tcl"
+    set tie_cell ""
+}
+set listed [dict create]
+if {![info exists ::env(CHECK_SPARES)] || ![file readable $::env(CHECK_SPARES)]} {
+    lappend spare_faults "no spare list"
+} else {
+    set list_file [open $::env(CHECK_SPARES)]
+    foreach line [lrange [split [string trim [read $list_file]] "\n"] 1 end] {
+        lassign [split $line "\t"] group name master x y orient
+        dict set listed $name [list $group $master [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $orient]
+    }
+    close $list_file
+}
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} { dict lappend members $group $inst }
+}
+set missing 0
+set moved 0
+dict for {name entry} $listed {
+    lassign $entry group master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr missing
+        if {[llength $spare_faults] < 5} { lappend spare_faults "$name missing" }
+        continue
+    }
+    lassign [$inst getLocation] at_x at_y
+    if {[[$inst getMaster] getName] ne $master || $at_x != $x || $at_y != $y || [$inst getOrient] ne $orient
+            || [$inst getPlacementStatus] ne "FIRM"} {
+        incr moved
+        if {[llength $spare_faults] < 5} {
+            lappend spare_faults [format "%s is %s %s at (%.3f %.3f) %s" $name [$inst getPlacementStatus] \
+                [[$inst getMaster] getName] [um $at_x] [um $at_y] [$inst getOrient]]
+        }
+    }
+}
+set unlisted 0
+set loose_groups 0
+set centres {}
+dict for {group insts} $members {
+    set found [dict create]
+    set tie ""
+    set x0 ""
+    set x1 ""
+    foreach inst $insts {
+        if {![dict exists $listed [$inst getName]]} { incr unlisted }
+        dict incr found [[$inst getMaster] getName]
+        if {[string match ${tie_cell}_* [[$inst getMaster] getName]]} { set tie $inst }
+        set box [$inst getBBox]
+        set x0 [expr {$x0 eq "" ? [$box xMin] : min($x0, [$box xMin])}]
+        set x1 [expr {$x1 eq "" ? [$box xMax] : max($x1, [$box xMax])}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend centres [list [expr {($x0 + $x1) / 2}] $y]
+    if {[lsort -stride 2 [dict get $found]] ne [lsort -stride 2 [dict get $mix]]} {
+        if {[llength $spare_faults] < 5} { lappend spare_faults "$group holds [dict get $found]" }
+        continue
+    }
+    set low "NULL"
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} { set low [$iterm getNet] }
+    }
+    set loose {}
+    foreach inst $insts {
+        if {$inst eq $tie} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+                if {$low eq "NULL" || $net ne $low} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName] not on its tie cell" }
+            } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+            }
+        }
+    }
+    if {$low ne "NULL"} {
+        foreach iterm [$low getITerms] {
+            if {![string match ${group}_* [[$iterm getInst] getName]]} { lappend loose "[$low getName] reaches [[$iterm getInst] getName]" }
+        }
+        if {[llength [$low getBTerms]]} { lappend loose "[$low getName] reaches a port" }
+    }
+    if {[llength $loose]} {
+        incr loose_groups
+        if {[llength $spare_faults] < 5} { lappend spare_faults [lindex $loose 0] }
+    }
+}
+set farthest 0.0
+set row_index 0
+foreach row [$block getRows] {
+    if {[incr row_index] % 4 || ![llength $centres]} continue
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $dbu} {
+        set nearest ""
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {hypot($cx - $x, $cy - $y)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+}
+set spare_cells [expr {[dict size $listed] - $missing + $unlisted}]
+if {$missing} { lappend spare_faults "$missing listed spare cells missing" }
+if {$moved} { lappend spare_faults "$moved spare cells moved, changed or not fixed" }
+if {$unlisted} { lappend spare_faults "$unlisted spare cells not on the list" }
+if {$loose_groups} { lappend spare_faults "$loose_groups groups with a pin off its tie cell or an output in use" }
+if {![dict size $listed]} { lappend spare_faults "no spare cells listed" }
+if {[um $farthest] > $spare_reach} { lappend spare_faults [format "a row point %.1f um from the nearest group" [um $farthest]] }
+verdict spares [expr {![llength $spare_faults]}] [format "%d groups, %d cells (%.1f%% of %d), farthest row point %.1f um from a group (at most %.0f)%s" \
+    [dict size $members] $spare_cells [expr {$cells ? 100.0 * $spare_cells / $cells : 0}] $cells [um $farthest] $spare_reach \
+    [expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 4] {; }]" : ""}]]
 
 close $report
 if {$failures} {

@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--placed", default="build/flow/2_3_place.def")
     parser.add_argument("--report", default="build/flow/checks.txt")
     parser.add_argument("--only", choices=STAGES, help="check one stage's DEF alone")
+    parser.add_argument("--spares", help="the floorplan's list of spare cells (default: reports/spares.tsv beside the DEFs)")
     args = parser.parse_args()
 
     report = Path(args.report)
@@ -33,7 +34,8 @@ def main():
             print(f"FAIL {stage}: no DEF at {path}")
             failed.append(stage)
             continue
-        env.update(CHECK_DEF=str(Path(path).resolve()), CHECK_STAGE=stage)
+        spares = Path(args.spares) if args.spares else Path(path).parent / "reports/spares.tsv"
+        env.update(CHECK_DEF=str(Path(path).resolve()), CHECK_STAGE=stage, CHECK_SPARES=str(spares.resolve()))
         try:
             run = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts/check_layout.tcl")], env=env,
                                  capture_output=True, text=True, timeout=1200)

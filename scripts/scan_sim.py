@@ -15,6 +15,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 NON_INVERTING = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = "spare_"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
 
 
@@ -134,8 +135,12 @@ def prepare(args):
     lines = ["# Scan chains and shift simulation of chiusi_ldpc, written by scripts/scan_sim.py",
              f"netlist {args.netlist}", f"stitch list {args.stitch or 'none, chains taken from the netlist'}"]
 
-    scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_CELL.match(base(cell))}
-    gates = {name for name, (cell, _) in netlist.instances.items() if CLOCK_GATE.match(base(cell))}
+    # Spare cells are tied off and belong to no chain
+    spares = {name for name in netlist.instances if name.startswith(SPARE)}
+    scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_CELL.match(base(cell))} - spares
+    gates = {name for name, (cell, _) in netlist.instances.items() if CLOCK_GATE.match(base(cell))} - spares
+    spare_flops = [name for name in spares if SCAN_CELL.match(base(netlist.instances[name][0]))]
+    spare_gates = [name for name in spares if CLOCK_GATE.match(base(netlist.instances[name][0]))]
 
     # Each chain as it stands, traced back from scan_out to scan_in
     traced = {}
@@ -165,6 +170,9 @@ def prepare(args):
     on_chain = [name for flops in traced.values() for name in flops]
     if len(on_chain) != len(set(on_chain)):
         faults.append(f"{len(on_chain) - len(set(on_chain))} flops on two chains")
+    chained_spares = sorted(spares & set(on_chain))
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops on a chain, such as {chained_spares[0]}")
     off_chain = sorted(scan_flops - set(on_chain))
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops on no chain, such as {', '.join(off_chain[:3])}")
@@ -223,6 +231,7 @@ def prepare(args):
             faults.append(f"{len(names)} {group} take SE from {label}, not from scan_en, such as {names[0]}")
 
     lengths = [len(flops) for flops in traced.values()]
+    lines.append(f"{len(spare_flops)} spare flops and {len(spare_gates)} spare clock gates left out")
     lines.append(f"{len(scan_flops)} scan flops, {len(gates)} clock gates, {len(on_chain)} flops on {len(traced)} traced chains"
                  + (f" of {min(lengths)} to {max(lengths)}" if lengths else ""))
     lines.append("chain\tlength\tparity\tfirst\tlast")

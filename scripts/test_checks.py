@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """Each layout check must pass on the built DEFs and fail on a copy spoilt for it."""
 
+import argparse
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FLOW = ROOT / "build/flow"
 WORK = ROOT / "build/tests/checks"
-DEFS = {"floorplan": FLOW / "1_floorplan.def", "global": FLOW / "2_2_global.def", "placed": FLOW / "2_3_place.def"}
+STAGE_FILES = {"floorplan": "1_floorplan.def", "global": "2_2_global.def", "placed": "2_3_place.def"}
 
 
 def die_rectangle(text):
@@ -63,6 +63,19 @@ def capture_far(text):
                   r"\g<1>3000 3000", text, count=1)
 
 
+def spare_removed(text):
+    found = re.search(r"^\s*- (spare_\d+_\w+) \w+ \+ FIXED .*;\n", text, re.M)
+    if not found:
+        return text
+    text = text.replace(found.group(0), "", 1)
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) - 1} ;", text, count=1, flags=re.M)
+    return re.sub(r" \( " + found.group(1) + r" \w+ \)", "", text)
+
+
+def spare_unfixed(text):
+    return re.sub(r"^(\s*- spare_\d+_\w+ \w+ \+ )FIXED", r"\1PLACED", text, count=1, flags=re.M)
+
+
 CASES = [
     ("floorplan", "outline", die_rectangle),
     ("floorplan", "utilization", die_larger),
@@ -73,24 +86,31 @@ CASES = [
     ("placed", "slvt", all_slvt),
     ("placed", "chains", chain_cut),
     ("global", "rf_wire", capture_far),
+    ("placed", "spares", spare_removed),
+    ("placed", "spares", spare_unfixed),
 ]
 
 
-def run(stage, path, report):
-    command = [sys.executable, str(ROOT / "scripts/check_targets.py"), "--only", stage, f"--{stage}", str(path), "--report", str(report)]
+def run(stage, path, report, flow):
+    command = [sys.executable, str(ROOT / "scripts/check_targets.py"), "--only", stage, f"--{stage}", str(path), "--report", str(report),
+               "--spares", str(flow / "reports/spares.tsv")]
     subprocess.run(command, capture_output=True, text=True, timeout=1500)
     return report.read_text().splitlines() if report.is_file() else []
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--flow", default=str(ROOT / "build/flow"), help="the flow's results folder")
+    flow = Path(parser.parse_args().flow).resolve()
+    defs = {stage: flow / name for stage, name in STAGE_FILES.items()}
     WORK.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
-    for stage, path in DEFS.items():
+    for stage, path in defs.items():
         if not path.is_file():
             print(f"FAIL {stage}: no DEF at {path}; build it with make place")
             failed += 1
             continue
-        lines = run(stage, path, WORK / f"{stage}_good.txt")
+        lines = run(stage, path, WORK / f"{stage}_good.txt", flow)
         if lines and not any(line.startswith("FAIL") for line in lines):
             print(f"PASS {stage}: the built DEF passes {len(lines)} checks")
             passed += 1
@@ -98,7 +118,7 @@ def main():
             print(f"FAIL {stage}: the built DEF does not pass: " + "; ".join(line for line in lines if line.startswith("FAIL")))
             failed += 1
     for stage, check, spoil in CASES:
-        source = DEFS[stage]
+        source = defs[stage]
         if not source.is_file():
             print(f"FAIL {check}: no {stage} DEF to spoil")
             failed += 1
@@ -109,9 +129,9 @@ def main():
             print(f"FAIL {check}: the spoiling changed nothing")
             failed += 1
             continue
-        path = WORK / f"{check}.def"
+        path = WORK / f"{check}_{spoil.__name__}.def"
         path.write_text(bad)
-        lines = run(stage, path, WORK / f"{check}.txt")
+        lines = run(stage, path, WORK / f"{check}_{spoil.__name__}.txt", flow)
         caught = [line for line in lines if line.startswith(f"FAIL {stage} {check}:")]
         if caught:
             print(f"PASS {check}: caught, {caught[0]}")
