@@ -86,6 +86,19 @@ def cut(text, chains):
     return instance_pattern(chains[9][150]).sub(lambda m: m.group(1) + ".SI()", text, count=1), {9}
 
 
+def spare_chained(text, chains):
+    # The first spare flop joins chain 5 between its flops 10 and 11
+    found = re.search(r"^(\s*SDFHx1_ASAP7_75t_\w+ (spare_\d+_sdfh_0) \()(.*?)\);", text, re.M | re.S)
+    later = instance_pattern(chains[5][11]).search(text)
+    if not found or not later:
+        return text, set()
+    link = later.group(2)
+    pins = re.sub(r"\.SI\([^()]*\)", f".SI({link})", found.group(3))
+    text = text.replace(found.group(0), f"{found.group(1)}{pins},\n    .QN(spare_link));", 1)
+    text = instance_pattern(chains[5][11]).sub(lambda m: m.group(1) + ".SI(spare_link)", text, count=1)
+    return text, {5}
+
+
 # Register-file wires: the limit just above and just below the measured
 # longest path, and a capture flip-flop moved away from its routes
 def rf_run(args, name, limit, definition):
@@ -154,6 +167,9 @@ def main():
     verdict("scan_sim base", args.base_passed, lines[-1] if lines else "no report")
     scan_case(args, "crossed", crossed)
     scan_case(args, "cut", cut)
+    scan_case(args, "spare", spare_chained)
+    faults = [line for line in read(WORK / "scan_spare.rpt").splitlines() if "spare flops on a chain" in line]
+    verdict("scan_sim spare named", bool(faults), faults[0] if faults else "no fault names the spare flop")
 
     status, summary, _ = rf_run(args, "base", 60, args.definition)
     found = re.search(r"longest (\d+\.\d+) um from (\S+) to (\S+);", summary)
