@@ -113,37 +113,50 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/merge_gds.py
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@.new > $(FLOW)/logs/6_gds.log 2>&1
 	mv $@.new $@
 
-# Hand-off views, all in one folder: GDS, abstract, netlist, constraints of
-# both modes, timing models and SPEF at the slow and fast corners, and the
+# Hand-off views, all in one folder: GDS, abstract, netlist, timing models,
+# SPEF and the constraints of both modes at the slow and fast corners, and the
 # register file's wire-length report. Each corner's model comes from a session
 # with that corner alone, and from constraints without the port driving cell,
-# which the integrating level gives itself.
+# which the integrating level gives itself. The drivers go to the read-back.
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
-VIEW_FILES := $(addprefix $(VIEWS)/chiusi_ldpc,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc) \
+VIEW_SDC := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS)/chiusi_ldpc_$(mode)_$(corner).sdc))
+VIEW_FILES := $(addprefix $(VIEWS)/chiusi_ldpc,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef) $(VIEW_SDC) \
 	$(VIEWS)/rf_wire_length.rpt
 views: $(VIEW_FILES)
 
-$(VIEWS_WORK)/sdc/func.sdc $(VIEWS_WORK)/sdc/shift.sdc &: $(CONSTRAINTS)
+$(VIEWS_WORK)/sdc/func.sdc $(VIEWS_WORK)/sdc/shift.sdc $(VIEWS_WORK)/sdc/drivers.sdc &: $(CONSTRAINTS)
 	mkdir -p $(@D)
 	for file in $(CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	sed -n '/set_driving_cell/p' $(CONSTRAINTS) > $(@D)/drivers.sdc
 
 VIEW_ENV = $(LAYOUT_ENV) VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
 
-$(VIEWS)/chiusi_ldpc_%.lib: $(FLOW)/final.odb $(VIEWS_WORK)/sdc/func.sdc flow/views.tcl flow/report.tcl $(FLOW_COMMON)
+# Each corner's SPEF comes from OpenROAD's extractor on the final DEF, with the
+# platform's layer and via resistances, which is how sign-off extracts the
+# layout. The router's own extraction gave 11% more wire capacitance (run 32).
+$(VIEWS)/chiusi_ldpc_%.spef: $(FLOW)/final.def flow/views_spef.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEWS_WORK)
+	env $(VIEW_ENV) VIEW_CORNER=$* openroad -no_init -exit flow/views_spef.tcl > $(VIEWS_WORK)/spef_$*.log 2>&1
+	test -s $@
+
+$(VIEWS)/chiusi_ldpc_%.lib: $(FLOW)/final.odb $(VIEWS)/chiusi_ldpc_%.spef $(VIEWS_WORK)/sdc/func.sdc flow/views.tcl \
+		flow/report.tcl $(FLOW_COMMON)
 	env $(VIEW_ENV) FLOW_SDC=$(VIEWS_WORK)/sdc/func.sdc VIEW_CORNER=$* $(PNR) flow/views.tcl \
 		> $(VIEWS_WORK)/views_$*.log 2>&1
-	test -s $@ && test -s $(VIEWS)/chiusi_ldpc_$*.spef
-
-$(VIEWS)/chiusi_ldpc_SS.spef $(VIEWS_WORK)/router_abstract.lef: $(VIEWS)/chiusi_ldpc_SS.lib
-$(VIEWS)/chiusi_ldpc_FF.spef: $(VIEWS)/chiusi_ldpc_FF.lib
-
-# Each mode's constraints as the timer holds them, with no sourced file or variable left
-$(VIEWS)/chiusi_ldpc_%.sdc: $(FLOW)/final.odb $(VIEWS)/chiusi_ldpc_SS.spef $(VIEWS_WORK)/sdc/func.sdc \
-		flow/views_sdc.tcl $(FLOW_COMMON)
-	env $(VIEW_ENV) VIEW_MODE=$* $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1
 	test -s $@
-	! grep -E -n '^[[:space:]]*(source|set) |set_driving_cell' $@
+
+$(VIEWS_WORK)/router_abstract.lef: $(VIEWS)/chiusi_ldpc_SS.lib
+
+# Each mode's constraints at each corner as the timer holds them, with no
+# sourced file, variable or reference pin left (chiusi_ldpc_func_SS.sdc)
+$(VIEWS)/chiusi_ldpc_%.sdc: $(FLOW)/final.odb $(VIEWS)/chiusi_ldpc_SS.spef $(VIEWS)/chiusi_ldpc_FF.spef \
+		$(CONSTRAINTS) flow/views_sdc.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEWS_WORK)/sdc
+	env $(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		VIEW_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1
+	test -s $@
+	! grep -E -n '^[[:space:]]*(source|set) |set_driving_cell|-reference_pin' $@
 
 # Supply pins on M9, and M1 to M8 obstructed over the L alone, so that the
 # notch stays free for the level above. Where a west pin lies beside the
@@ -164,28 +177,36 @@ $(VIEWS)/chiusi_ldpc.gds: $(FLOW)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-# Read-back of the views into the router and the timer, and each model's port
-# slack against the flat block's on the same SPEF. This is a run with a
-# record in runs/, not a sign-off check; it fails where a verdict fails.
+# Read-back of the views into the router and the timer, each model's port
+# slack against the flat block's on the same SPEF, and the flat block's port
+# slack with the constraints' drivers against a sign-off report of the same
+# layout, by port group (VIEWS_SIGNOFF, the folder of its report.json). This
+# is a run with a record in runs/, not a sign-off check; it fails where a
+# verdict fails.
 STA ?= sta
 VIEWS_CHECK := $(VIEWS_WORK)/check
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
 PORT_SLACK_TOLERANCE := 5
+SIGNOFF_SLACK_TOLERANCE := 2
 .PHONY: views-check
 views-check: $(VIEW_FILES)
 	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
 	-env $(VIEW_ENV) CHECK_WORK=$(VIEWS_CHECK) CHECK_LEF=$(VIEWS)/chiusi_ldpc.lef \
 		CHECK_LIBERTY=$(VIEWS)/chiusi_ldpc_SS.lib $(PNR) flow/views_check_abstract.tcl > $(VIEWS_CHECK)/abstract.log 2>&1
 	-env $(VIEW_ENV) CHECK_WORK=$(VIEWS_CHECK) $(PNR) flow/views_check_netlist.tcl > $(VIEWS_CHECK)/netlist.log 2>&1
-	-for run in "flat func SS" "model func SS" "flat func FF" "model func FF" "flat shift SS"; do \
+	-for run in "flat func SS" "model func SS" "flat func FF" "model func FF" "flat shift SS" \
+			"driven func SS" "driven func FF"; do \
 		set -- $$run; \
 		env VIEWS=$(VIEWS) CHECK_WORK=$(VIEWS_CHECK) CHECK_SIDE=$$1 CHECK_MODE=$$2 CHECK_CORNER=$$3 \
-			CHECK_TOLERANCE=$(PORT_SLACK_TOLERANCE) $(STA) -no_init -threads $(THREADS) -exit flow/views_check_timing.tcl \
-			> $(VIEWS_CHECK)/$$1_$$2_$$3.log 2>&1; \
+			CHECK_TOLERANCE=$(PORT_SLACK_TOLERANCE) CHECK_DRIVERS=$(VIEWS_WORK)/sdc/drivers.sdc \
+			$(STA) -no_init -threads $(THREADS) -exit flow/views_check_timing.tcl > $(VIEWS_CHECK)/$$1_$$2_$$3.log 2>&1; \
 	done
 	-for mode in func shift; do \
 		env $(VIEW_ENV) CHECK_WORK=$(VIEWS_CHECK) CHECK_SIDE=flat CHECK_MODE=$$mode CHECK_CORNER=SS \
 			$(PNR) flow/views_check_timing.tcl > $(VIEWS_CHECK)/router_flat_$${mode}_SS.log 2>&1; \
 	done
+	-$(PYTHON_EXE) flow/views_check_signoff.py --check $(VIEWS_CHECK) --signoff $(VIEWS_SIGNOFF) --def $(FLOW)/final.def \
+		--mode func --corners SS FF --tolerance $(SIGNOFF_SLACK_TOLERANCE) > $(VIEWS_CHECK)/signoff_ports.log 2>&1
 	tclsh flow/views_check_summary.tcl $(VIEWS_CHECK)
 
 # The report is a view whether the wire rule passes or not; the verdict is

@@ -1,5 +1,5 @@
-# Hand-off views of chiusi_ldpc at one corner: timing model and SPEF, and at
-# the slow corner also the abstract as the router writes it
+# Hand-off views of chiusi_ldpc at one corner: the timing model, and at the
+# slow corner also the abstract as the router writes it
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -13,10 +13,6 @@ set work $::env(VIEWS_WORK)
 file mkdir $views $work
 
 read_db $results/final.odb
-source $platform_dir/setRC.tcl
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/chiusi_ldpc_$tag.spef
 read_spef $views/chiusi_ldpc_$tag.spef
 
 # The constraints come after the wires, so that the port budgets pick their

@@ -1,8 +1,8 @@
 # Summary of the views' read-back: messages by log and step, every verdict, and the sessions that did not finish
 
 set work [lindex $argv 0]
-set logs {abstract netlist flat_func_SS model_func_SS flat_func_FF model_func_FF flat_shift_SS router_flat_func_SS
-    router_flat_shift_SS}
+set logs {abstract netlist flat_func_SS model_func_SS flat_func_FF model_func_FF flat_shift_SS driven_func_SS
+    driven_func_FF router_flat_func_SS router_flat_shift_SS signoff_ports}
 set summary [open $work/views_check.txt w]
 set failed 0
 

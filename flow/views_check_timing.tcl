@@ -1,5 +1,6 @@
-# Port slack of chiusi_ldpc at one corner: the flat netlist on the views' SPEF, or the corner's model in a wrapper.
-# It runs in sta, and the flat side also in the router.
+# Port slack of chiusi_ldpc at one corner: the flat netlist on the views' SPEF, alone or with the
+# constraints' port drivers, or the corner's model in a wrapper. It runs in sta, and the flat side also
+# in the router.
 
 set tag $::env(CHECK_CORNER)
 set side $::env(CHECK_SIDE)
@@ -8,7 +9,8 @@ set views $::env(VIEWS)
 set work $::env(CHECK_WORK)
 set timer [expr {[info commands read_lef] eq "" ? "sta" : "router"}]
 
-if {$side eq "flat"} {
+set sdc $views/chiusi_ldpc_${mode}_$tag.sdc
+if {$side in {flat driven}} {
     puts "== read_liberty kit"
     if {$timer eq "router"} {
         set flow_dir [file dirname [info script]]
@@ -34,8 +36,18 @@ if {$side eq "flat"} {
     link_design chiusi_ldpc
     puts "== read_spef $tag"
     read_spef $views/chiusi_ldpc_$tag.spef
-    puts "== read_sdc $mode"
-    read_sdc $views/chiusi_ldpc_$mode.sdc
+    puts "== read_sdc $mode $tag"
+    read_sdc $sdc
+
+    # The views leave the port drivers to the top. Sign-off times the ports
+    # with the constraints' drivers and with recovery and clock-gating checks,
+    # so this side does the same for the comparison with its report.
+    if {$side eq "driven"} {
+        puts "== read_sdc drivers"
+        read_sdc $::env(CHECK_DRIVERS)
+        set sta_recovery_removal_checks_enabled 1
+        set sta_gated_clock_checks_enabled 1
+    }
 } else {
     puts "== read_liberty model $tag"
     read_liberty $views/chiusi_ldpc_$tag.lib
@@ -48,7 +60,7 @@ if {$side eq "flat"} {
 puts "== timing"
 
 # A driver that SPEF leaves out is only sound if its net has no load
-if {$side eq "flat"} {
+if {$side in {flat driven}} {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     set loaded 0
     set drivers 0
@@ -68,19 +80,51 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Worst setup and hold slack at every port but the clock
+# Worst setup and hold slack at every port but the clock. With the drivers
+# it is read as sign-off reports it: the worst path to each endpoint, given
+# to its start at an input and to its end at an output.
 set rows {}
+if {$side eq "driven"} {
+    set worst {}
+    foreach bound {max min} {
+        foreach end [find_timing_paths -path_delay $bound -group_path_count 10000000] {
+            set pin [get_property $end endpoint]
+            if {![$pin is_top_level_port]} {
+                set pin [get_property $end startpoint]
+                if {![$pin is_top_level_port]} continue
+            }
+            set name [get_full_name $pin]
+            set slack [get_property $end slack]
+            if {![string is double -strict $slack] || abs($slack) >= 1e30} continue
+            if {![dict exists $worst $name $bound] || $slack < [dict get $worst $name $bound]} {
+                dict set worst $name $bound $slack
+            }
+        }
+    }
+}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {$name eq "clk"} continue
-    lappend rows [list $name [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]]
+    if {$side eq "driven"} {
+        set slacks {}
+        foreach bound {max min} {
+            if {[dict exists $worst $name $bound]} {
+                lappend slacks [dict get $worst $name $bound]
+            } else {
+                lappend slacks INF
+            }
+        }
+    } else {
+        set slacks [list [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    lappend rows [list $name [get_property $port direction] {*}$slacks]
 }
 set rows [lsort -dictionary -index 0 $rows]
 
 # Every port is timed but those held constant
 set held {}
-if {$side eq "flat"} {
-    set source [open $views/chiusi_ldpc_$mode.sdc]
+if {$side in {flat driven}} {
+    set source [open $sdc]
     set held [regexp -all -inline -line {^set_case_analysis \S+ \[get_ports \{([^\}]*)\}\]} [read $source]]
     set held [lmap {line name} $held { set name }]
     close $source
@@ -97,30 +141,23 @@ foreach row $rows {
 close $table
 
 # The wrapper's constraints: the ports' lines of the flat SDC and its global
-# derates, with each port delay moved off its reference register by that
-# register's clock arrival, which comes later than the external launch at an
-# input and earlier than the external capture at an output. sta takes the
-# late arrival for a -max delay and the early one for -min, at outputs too,
-# so the same is done here. The model's clock-to-output arcs are written
-# without derates, so the wrapper applies them as a top would. The SRAMs'
-# derates name cells that the wrapper lacks.
+# derates. The port delays count from the clock edge, as they do at the
+# model's clock pin. The model's clock-to-output arcs are written without
+# derates, so the wrapper applies them as a top would. The SRAMs' derates
+# name cells that the wrapper lacks.
 if {$timer eq "sta" && $side eq "flat" && $mode eq "func"} {
-    set source [open $views/chiusi_ldpc_$mode.sdc]
+    set source [open $sdc]
     set text [string map [list "\\\n" " "] [read $source]]
     close $source
+    if {[string match "*-reference_pin*" $text]} {
+        error "$sdc still counts a port delay from a reference pin"
+    }
     set wrapper [open $work/ports_$tag.sdc w]
     set kept {create_clock set_clock_uncertainty set_propagated_clock set_input_delay set_output_delay set_load
         set_max_delay set_false_path set_case_analysis set_timing_derate}
     foreach line [split $text \n] {
         if {![regexp {^(\S+)} $line -> command] || $command ni $kept} continue
         if {$command eq "set_timing_derate" && [string match {*\[get_*} $line]} continue
-        if {[regexp {^(set_(?:in|out)put_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $line -> \
-                command value middle pin rest]} {
-            set bound [lindex {min max} [string match "* -max *" " $middle "]]
-            set arrival [get_property [get_pins $pin] arrival_${bound}_rise]
-            set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-            set line [format "%s %.4f %s %s" $command [expr {$value + $sign * $arrival}] $middle $rest]
-        }
         puts $wrapper $line
     }
     close $wrapper
