@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 set macro_masters [lsort -unique $macro_masters]
 
 set register_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
         lappend register_pins $pin
     }
@@ -130,5 +130,46 @@ foreach corner $corners {
         puts $summary [format "%-6s %-48s late %7.1f (%+6.1f from the registers' late mean)" $tag [get_full_name $pin] \
             $late [expr {$late - $late_mean}]]
     }
+}
+
+# Spare clock gates against the register tree. A metal-only change clocks a
+# spare group from the nearest leaf buffer that has no clock gate above it.
+proc from_port {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+set leaves [dict create]
+foreach pin $register_pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]] && [from_port [[$driver findITerm A] getNet]]} {
+            dict set leaves [$driver getName] $driver
+        }
+    }
+}
+set distances {}
+foreach inst [$block getInsts] {
+    if {![string match spare_*_icg_0 [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    dict for {name leaf} $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double([$block getDbUnitsPerMicron])}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest ne ""} { lappend distances $nearest }
+}
+if {[llength $distances]} {
+    puts $summary [format "spare clock gates %d, ungated leaf buffers %d, nearest leaf %.1f um at most and %.1f um on average" \
+        [llength $distances] [dict size $leaves] [tcl::mathfunc::max {*}$distances] [mean $distances]]
 }
 close $summary
