@@ -37,6 +37,13 @@ run  commit       stage reached     WNS (ps)    TNS (ps)    hold        overflow
 24   4dfb5d6      sign-off (whole)  +65.1       0           +9.3        0         0           9,603
 25   4dfb5d6      views read-back   +65.1       0           +9.3        0         0           9,603
 26   91b7f49      sign-off release  +65.1       0           +9.3        0         0           9,603
+27   uncommitted  eco, sign-off     +36.9       0           +11.3       0         186 router  9,642
+28   uncommitted  eco               +28.9       0           +10.8       0         186 router  9,733
+29   uncommitted  eco               +33.0       0           +10.1       0         186 router  9,691
+30   0295ebb      sign-off (trial)  +44.1       0           +9.5        0         0           9,691
+31   3b47aeb      views read-back   +65.1       0           +9.3        0         0           9,603
+32   4321cdd      views read-back   +44.1       0           +9.5        0         0           9,691
+33   uncommitted  cts               --          --          --          --        --          --
 ===  ===========  ================  ==========  ==========  ==========  ========  ==========  =====
 
 From run 02 on, overflow counts gcell edges over their real capacity at the
@@ -76,7 +83,16 @@ pins, and sign-off's routing check found none on run 16.
 Run 24 is the release run, ``make signoff`` from a clean checkout of commit
 4dfb5d6 (10-release.rst). Run 25 reads its views back (08-views.rst), and
 run 26 is the sign-off command's release run on the same layout in the
-working checkout at commit 91b7f49, whose design files are 4dfb5d6's. ``layout.png`` is run 24's
+working checkout at commit 91b7f49, whose design files are 4dfb5d6's. Runs 27 to 30 and 33 add the spare cells (11-spare-cells.rst): run 27
+with the 400 ps bound, whose trial sign-off was stopped after 21 checks,
+run 28 with no spares in the register-file fence, run 29 with the 370 ps
+bound, and run 30, the committed scripts, whose layout equals run 29's and
+whose whole sign-off, under a configuration of another name, failed only the
+run record. Run 33 took the ``dont_touch`` mark to the spare flip-flops
+through the clock-tree stage. Run 31 reads release 1.0's views back with
+the new constraints, and run 32 reads run 30's views back against its
+sign-off (12-view-constraints.rst). Runs 27 to 29 give the router's figures
+after the ECO; runs 30 and 32 give sign-off's. ``layout.png`` is run 24's
 ``build/flow/pictures/final_routes.png`` from ``make pictures``, scaled to
 800 pixels wide with ImageMagick's ``convert``.
 
