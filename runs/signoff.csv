@@ -1,15 +1,15 @@
 name,figure,value
 chiusi_ldpc,bench_cycles_per_position,31.89
-chiusi_ldpc,cell_area_um2,7941.99
+chiusi_ldpc,cell_area_um2,8029.57
 chiusi_ldpc,core_area_um2,25685.7
 chiusi_ldpc,die_area_um2,27119.2
 chiusi_ldpc,excepted_endpoints,8
 chiusi_ldpc,exceptions,5
-chiusi_ldpc,hold_slack_ns,0.009296
+chiusi_ldpc,hold_slack_ns,0.009528
 chiusi_ldpc,max_delays_ns,10.9412
 chiusi_ldpc,period_ns,0.941176
-chiusi_ldpc,power_mw,48.3301
-chiusi_ldpc,setup_slack_ns,0.065133
+chiusi_ldpc,power_mw,48.3678
+chiusi_ldpc,setup_slack_ns,0.044054
 chiusi_ldpc,synth_cells,38897
 chiusi_ldpc,timed_endpoints,55497
-chiusi_ldpc,wire_length_um,424136
+chiusi_ldpc,wire_length_um,430392
