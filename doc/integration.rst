@@ -7,16 +7,17 @@ the frame distributor, and a power mesh on M8 and M9. The chip places the
 block, drives clock, reset and scan from the west, takes the decoded stream
 on the south edge and feeds the mesh from bumps above it.
 
-Figures measured on the layout come from run 24, the release run of ``make
-signoff`` from a clean checkout, and each of them says "run 24". The other
-figures are the specification's.
+Figures measured on the layout come from run 34, the release run of ``make
+signoff`` from a clean checkout, and each of them says "run 34". Figures of
+the views' read-back come from run 36, which read run 34's views back. The
+other figures are the specification's.
 
 Outline
 -------
 
 The die is a six-point L, a bounding box of 201.690 x 134.460 um with its
 northeast quarter removed. The origin is the southwest corner. The outline
-was fixed at RTL freeze, and run 24's DEF has these corners:
+was fixed at RTL freeze, and run 34's DEF has these corners:
 
 ======  ============  ============  =======================================
 corner  x (um)        y (um)        where
@@ -30,20 +31,20 @@ corner  x (um)        y (um)        where
 ======  ============  ============  =======================================
 
 The notch is 100.818 x 67.230 um, and the L covers 20,341.2 um2 of the
-27,119.2 um2 bounding box (run 24). Cells stay inside a core 2.16 um in from
+27,119.2 um2 bounding box (run 34). Cells stay inside a core 2.16 um in from
 each edge, the notch's edges included.
 
 Pins
 ----
 
-The 189 signal pins sit on three edges (run 24). The input stream is on the
+The 189 signal pins sit on three edges (run 34). The input stream is on the
 notch's inner edge, the output stream on the south edge, and clock, reset
 and scan on the west edge. The notch pins are spread evenly over their span
 and snapped to M4 tracks. The router placed the west and south pins next to
 the cells that they serve, on the tracks of two layers and at irregular
 spacing. The exact shapes are in the abstract and the final DEF.
 
-.. list-table:: Pins by edge (run 24)
+.. list-table:: Pins by edge (run 34)
    :header-rows: 1
    :widths: 16 34 8 16 12 14
 
@@ -64,30 +65,37 @@ spacing. The exact shapes are in the abstract and the final DEF.
      - ``out_valid``, ``out_ready``, ``out_data[15:0]``, ``out_first``,
        ``out_last``, ``out_unconverged``, ``out_tag[7:0]``
      - 29
-     - M5 (17), M7 (12)
-     - x 45.708 to 51.948
+     - M5 (20), M7 (9)
+     - x 45.228 to 51.344
      - at least 0.096 on M5 and 0.128 on M7
    * - west, x = 0
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[31:0]``,
        ``scan_out[31:0]``
      - 67
-     - M4 (43), M6 (24)
-     - y 3.856 to 96.684
+     - M4 (37), M6 (30)
+     - y 3.344 to 96.684
      - at least 0.096 on M4 and 0.128 on M6
 
 From south to north the notch pins run ``in_valid``, ``in_ready``,
 ``in_first``, ``in_last``, ``in_config``, ``in_tag[0]`` to ``in_tag[7]`` and
 ``in_data[0]`` to ``in_data[79]``, from ``in_valid`` at y = 94.428 um to
-``in_data[79]`` at y = 132.252 um (run 24). The notch edge below them, from
+``in_data[79]`` at y = 132.252 um (run 34). The notch edge below them, from
 the notch corner up to y = 94.2 um, has no pins because the register-file
 fence lies behind it.
 
-All 29 south pins lie at x = 45.708 to 51.948 um, next to the output queue
-(run 24). On the west edge ``clk`` is on M6 at y = 51.088 um, ``scan_en`` on
-M4 at y = 50.316 um and ``rst_n`` on M4 at y = 75.084 um. The ``scan_in``
-pins lie at y = 3.856 to 96.684 um and the 32 ``scan_out`` pins at
-y = 66.348 to 68.076 um, each next to its chain's end (run 24). The west
+All 29 south pins lie at x = 45.228 to 51.344 um, next to the output queue
+(run 34). On the west edge ``clk`` is on M4 at y = 50.988 um, ``scan_en`` on
+M4 at y = 50.604 um and ``rst_n`` on M6 at y = 73.232 um. The ``scan_in``
+pins lie at y = 3.344 to 96.684 um and the 32 ``scan_out`` pins at
+y = 66.444 to 68.112 um, each next to its chain's end (run 34). The west
 edge above y = 96.7 um is kept free beside the posterior SRAMs.
+
+Release 1.1 moved pins against release 1.0. A frozen-layout trial of
+sign-off against release 1.0's DEF found 93 pin shapes changed, the 29 south
+pins and 64 of the 67 west pins (``clk`` went from M6 to M4), and 25 pins in
+another order along their edge, 22 of them on the south edge. The 93 notch
+pins are unchanged. A chip that took release 1.0's abstract must therefore
+take release 1.1's, and route again to the south and west pins.
 
 Input stream and port budgets
 -----------------------------
@@ -149,10 +157,25 @@ say so. In mode ``shift`` each port takes 2 ns of the 10 ns period.
 Because the budgets count from the registers' mean arrival, the distributor's
 and the RS decoder's boundary registers must be clocked at that mean (section
 Clock), and any skew between them and it comes out of the neighbour's share.
-On the block's side the port registers lie within 34.9 ps of the mean at SS,
+On the block's side the port registers lie within 38.2 ps of the mean at SS,
 against sign-off's limit of 47.1 ps, and the outputs meet their budget with at
-least +188.7 ps of setup slack at SS and +58.8 ps of hold slack at FF
-(run 24).
+least +175.7 ps of setup slack at SS and +64.8 ps of hold slack at FF
+(run 34).
+
+The block's own constraints give each port delay the register nearest the
+mean as its reference, and the timer counts a minimum delay from that
+register's early clock arrival and a maximum delay from its late one. The
+views' constraints hold the same budgets as plain numbers from the clock
+edge, in one file for each mode and corner (``chiusi_ldpc_func_SS.sdc``,
+``chiusi_ldpc_func_FF.sdc`` and the same for ``shift``). An input delay is
+the budget plus the registers' mean early arrival for ``-min`` and plus
+their mean late arrival for ``-max``, and an output delay is the budget less
+the same arrival. With ``clk`` driven through a ``BUFx2_ASAP7_75t_R`` as in
+the constraints, the mean arrival is 321.0 ps early and 376.6 ps late at SS,
+and 179.5 ps early and 209.4 ps late at FF (run 34). A top must time each
+corner with that corner's file. A top that drives ``clk`` otherwise changes
+the block's insertion delay, and its port delays must move by the same
+amount.
 
 Clock
 -----
@@ -162,11 +185,11 @@ for the slow and the fast corner with a skew target of 30 ps. The jitter of
 the chip's clock at ``clk`` must stay within the block's uncertainty of 28 ps
 for setup and 8 ps for hold.
 
-The insertion delay below was measured on run 24's final database with its
-extracted parasitics and the 5% OCV derates, as the early and late arrival
+The insertion delay below was measured on run 34's final database with the
+router's own extraction and the 5% OCV derates (``flow/clock_report.tcl``), as the early and late arrival
 of the rising edge at each register clock pin and each SRAM clock pin:
 
-.. list-table:: Clock arrival in ps (run 24)
+.. list-table:: Clock arrival in ps (run 34)
    :header-rows: 1
    :widths: 24 10 11 11 11 11 11 11
 
@@ -180,52 +203,52 @@ of the rising edge at each register clock pin and each SRAM clock pin:
      - late max
    * - 10,241 register clock pins
      - SS
-     - 261.5
-     - 283.5
-     - 317.8
-     - 308.8
-     - 338.0
-     - 374.5
+     - 294.8
+     - 321.3
+     - 358.7
+     - 346.2
+     - 377.0
+     - 416.8
    * - 10,241 register clock pins
      - FF
-     - 148.0
-     - 161.6
-     - 182.9
-     - 175.4
-     - 191.2
-     - 214.3
+     - 162.5
+     - 178.6
+     - 200.6
+     - 189.8
+     - 208.4
+     - 232.7
    * - 12 SRAM clock pins
      - SS
-     - 230.5
-     - 280.1
-     - 333.8
-     - 273.6
-     - 333.8
-     - 396.0
+     - 314.2
+     - 332.3
+     - 338.5
+     - 368.2
+     - 391.8
+     - 399.0
    * - 12 SRAM clock pins
      - FF
-     - 126.8
-     - 159.4
-     - 188.8
-     - 149.2
-     - 187.8
-     - 221.3
+     - 170.1
+     - 183.9
+     - 188.4
+     - 197.2
+     - 214.7
+     - 220.4
 
-The spread over the register clock pins is 65.7 ps late and 56.3 ps early at
-SS, and 38.8 ps late and 34.9 ps early at FF (run 24); it includes the
+The spread over the register clock pins is 70.6 ps late and 63.8 ps early at
+SS, and 42.9 ps late and 38.1 ps early at FF (run 34). It includes the
 branches behind the 930 clock gates. Its cause is given in the
 specification, section Clocks, modes and gating. The top balances the block
 as one sink whose insertion delay is the registers' mean, midway between
-early and late, which is 310.7 ps at SS and 176.4 ps at FF (run 24). The
+early and late, which is 349.1 ps at SS and 193.5 ps at FF (run 34). The
 same mean is the reference of the port budgets.
 
 Each SRAM's ``rclk`` and ``wclk`` is driven through a clock gate in the
 memory wrapper and a ``BUFx16f``, fed from the tree beside one of its leaves
 (the specification, section Clocks, modes and gating), rather than balanced
-with the registers. At SS they arrive from 64.4 ps before the registers'
-late mean (``u_msg_store.g_macro[1]``) to 58.0 ps after it
-(``u_post_store.g_macro[1]``), and at FF from 42.1 ps before to 30.1 ps
-after (run 24). Their paths are internal and timed in sign-off, so the top
+with the registers. At SS they arrive from 8.8 ps before the registers'
+late mean (``u_msg_store.g_macro[0]``) to 22.0 ps after it
+(``u_post_store.g_macro[1]``), and at FF from 11.2 ps before to 12.0 ps
+after (run 34). Their paths are internal and timed in sign-off, so the top
 need not balance them.
 
 The script ``flow/clock_report.tcl`` measures these figures on the final
@@ -251,13 +274,14 @@ In mode ``func`` ``rst_n`` takes 376 ps of input delay like the other west
 inputs, and the constraints bound its path to both synchronizer stages to one
 period, so that an assertion reaches both within a cycle. Removal is not
 checked there, because the release is resynchronized. The slack on that
-bound is +212 ps at SS (run 24). What the ports do during and after a reset
+bound is +171 ps at SS (run 34). What the ports do during and after a reset
 is given in the interface specification, section Reset.
 
 Scan
 ----
 
-Every flip-flop but the synchronizer's two is a scan flip-flop, 10,239 in
+Every flip-flop but the synchronizer's two and the 64 spare flip-flops
+(section Spare cells and metal-only changes) is a scan flip-flop, 10,239 in
 all, stitched by location into 32 chains against the specification's limit
 of 350 flip-flops a chain. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 6 hold the register file's 2,240 flip-flops
@@ -273,20 +297,20 @@ chain   ports                                      flip-flops  output
 31      ``scan_in[31]`` to ``scan_out[31]``        319         inverted
 ======  =========================================  ==========  ==============
 
-The lengths are run 24's. The scan flip-flop (``SDFHx1``) has only an
+The lengths are run 34's. The scan flip-flop (``SDFHx1``) has only an
 inverting output. A chain of even length therefore returns its bits as they
 were shifted in, and chain 31 returns them inverted.
 
 Shift runs at 100 MHz (mode ``shift``, 10 ns) with ``scan_en`` held at 1.
 ``scan_en`` selects the scan input of the scan flip-flops, and it is the
 test enable of all 930 clock gates, the twelve SRAM clock gates among them
-(run 24). In shift all gates are therefore open and all flip-flops and both
+(run 34). In shift all gates are therefore open and all flip-flops and both
 clocks of each SRAM are clocked, and the SRAM contents are undefined
 afterwards. In mode ``func`` ``scan_en`` must be held low. It is timed there
 as a west input with 376 ps, so it can change at a clock edge like any
 other input.
 
-In run 24 mode ``shift`` met setup with +7.55 ns at SS and hold with +9.3 ps
+In run 34 mode ``shift`` met setup with +7.53 ns at SS and hold with +9.5 ps
 at FF, and all 32 chains shifted in the scan simulation of the final
 netlist.
 
@@ -294,7 +318,7 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. The grid
-is as follows (run 24):
+is as follows (run 34):
 
 =====  ==========  =========  ============================  ===============================
 layer  direction   width      pitch                         role
@@ -309,7 +333,7 @@ M9     vertical    2.0 um     6 um for each rail            mesh and the supply 
 
 On M8 the VDD straps lie at y = 6.16 + 6n um and the VSS straps at
 y = 3.16 + 6n um, and on M9 VDD lies at x = 8.16 + 6n um and VSS at
-x = 5.16 + 6n um. The two rails alternate 3 um apart (run 24). The M9
+x = 5.16 + 6n um. The two rails alternate 3 um apart (run 34). The M9
 straps are the block's ``VDD`` and ``VSS`` pins in the abstract. They run from
 y = 2.151 um to 132.309 um west of the notch and to 66.230 um east of it.
 
@@ -332,7 +356,7 @@ VSS   (12.5, 17), (12.5, 67), (12.5, 117), (62.5, 17), (62.5, 67),   68
       (62.5, 117), (112.5, 17), (162.5, 17)
 ====  =============================================================  ======
 
-In run 24 the block draws 48.3 mW in the sustained workload at SS, 29.8 mW of
+In run 34 the block draws 48.37 mW in the sustained workload at SS, 29.8 mW of
 it in the six SRAMs with the specification's 1.5 mW each. With ideal
 supplies at the sites its static drop is 1.84% (11.6 mV) on VDD, worst at
 the north-west posterior SRAM (``u_post_store.g_macro[0]``, at (6.3, 115.7)
@@ -357,7 +381,7 @@ map above.
 Routing over the block
 ----------------------
 
-The block's signals use M1 to M7, and in run 24 no signal wire lies on M8 or
+The block's signals use M1 to M7, and in run 34 no signal wire lies on M8 or
 M9. M8 and M9 carry the block's power mesh and nothing else. The top must
 route nothing over the block on M1 to M7. On M8 and M9 it may only bring the
 chip's ``VDD`` and ``VSS`` down to the block's mesh, joining straps of the same
@@ -373,24 +397,47 @@ in place of the 5% OCV of the other cells. Every figure on an SRAM path is an
 estimate, and so are the SRAM clock arrivals above, the power and the drop.
 The block's hand-off timing models carry the same estimates.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries spare cells, so that a later change of function can be
+made in the metal layers alone. There are 64 groups of 12 cells, 768 cells
+in all (1.6% of the 47,118 placed cells). Each group lies in one row, and
+the groups stand on a 17 um grid over the L core, six of them inside the
+register-file fence, so that no point of the rows lies farther than 13.6 um
+from a group (run 34). The flow's floorplan stage writes the list of every
+spare cell with its group, cell, place and orientation to ``spares.tsv`` in
+the layout's reports folder.
+
+The spare cells are placed FIXED, so that no later stage of the flow moves
+or resizes them. Every input of a group, the clock pins of its flip-flop and
+clock gate included, is tied low through the group's own ``TIELOx1``, and
+no output drives anything. The spare flip-flops are therefore on no scan
+chain, and no spare cell is on the clock tree. The specification gives the mix of a group
+in section Floorplan, Spare cells, and the procedure for a change in section
+Metal-only changes. Such a change keeps every cell, the power grid, the pins
+and the outline as they are. The chip must not place, route or fill over the
+block in any case, apart from the power connections on M8 and M9 (section
+Routing over the block).
+
 Limits and open items
 ---------------------
 
-In run 24 the block meets setup in mode ``func`` with +65.1 ps at SS, and
-hold with +31.6 ps at SS and +9.3 ps at FF, after the 8 ps hold uncertainty.
-The +9.3 ps at FF is the block's internal hold margin. Its worst path is a
-scan link inside the register file, from ``u_post_rf.g_entry[8].value[79]``
-to ``u_post_rf.g_entry[4].value[79]``, timed in mode ``func`` because
+In run 34 the block meets setup in mode ``func`` with +44.1 ps at SS, and
+hold with +30.5 ps at SS and +9.5 ps at FF, after the 8 ps hold uncertainty.
+The +9.5 ps at FF is the block's internal hold margin. Its worst path is a
+scan link inside the register file, from ``u_post_rf.g_entry[7].value[68]``
+to ``u_post_rf.g_entry[11].value[96]``, timed in mode ``func`` because
 ``scan_en`` is left free there. Flat timing at the chip can read hold inside
 a block a few ps worse than the block's own timing, and this margin is what
-the block leaves for it. Sign-off ended SIGNOFF PASS in run 24.
+the block leaves for it. Sign-off ended SIGNOFF PASS in run 34.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 40 34
 
    * - item
-     - figure (run 24)
+     - figure (run 34, read-back run 36)
      - for the chip
    * - static drop
      - VDD 1.84%, VSS 1.48% with the assumed bump map
@@ -401,23 +448,34 @@ the block leaves for it. Sign-off ended SIGNOFF PASS in run 24.
        over the L only; the kit's technology LEF has no OVERLAP layer, so no
        abstract can give a placer the L
      - the distributor's cells cannot be legalized into the notch against
-       the block by a placer that takes a block as its bounding box; place
-       the distributor as a block of its own, or give the placer the L
+       the block by a placer that takes a block as its bounding box (in
+       the read-back none of 93 buffers placed there stayed in the notch,
+       run 36); place the distributor as a block of its own, or give the
+       placer the L
    * - ``rst_n`` in the timing models
      - its one-period bound is a ``set_max_delay`` that a Liberty model
-       cannot hold
+       cannot hold, so the models read 317.3 ps more setup slack at SS and
+       178.0 ps more at FF than the flat block (run 36)
      - the top bounds ``rst_n`` to the block's pin itself
    * - ``in_valid`` hold in the models
      - the router's timer, which writes the models, reads 8.5 ps less hold
-       and 9.9 ps more setup slack at SS than OpenSTA on the flat block
-       (run 25)
+       and 10.1 ps more setup slack at SS than OpenSTA on the flat block
+       (run 36)
      - the models are pessimistic at hold and optimistic at setup there
-   * - the views' func SDC
-     - every port delay counts from one reference register, whose early
-       arrival sta takes for a minimum delay: at FF 159.9 ps against the
-       registers' mean of 176.4 ps, so the inputs' hold reads down to
-       -6.6 ps there (run 25)
-     - count the port delays from the registers' mean, as the budgets do
+   * - mode ``shift`` in OpenSTA
+     - OpenSTA passes no clock edge through a clock gate whose test enable
+       is held at 1, so with the views' shift SDC it times 9 of the 188
+       ports, where the router's timer times 187 (run 36)
+     - time mode ``shift`` at the block's ports with a timer that clocks
+       through an open gate, or take sign-off's shift slacks
+   * - the views' SPEF against sign-off's wires
+     - the views' SPEF is OpenROAD's extraction of the final DEF and equals
+       sign-off's (71.4 pF of wire capacitance), and with the views' SDC,
+       the views' netlist and the constraints' drivers the port slacks
+       agree with sign-off's within 1.6 ps at SS and 0.1 ps at FF, none of
+       them negative (run 36)
+     - the port margins are sign-off's figures, and a top that times on
+       the views' SPEF reads them within that
    * - SRAM paths
      - typical-only views, derated
      - every figure on an SRAM path is an estimate
@@ -427,9 +485,18 @@ Hand-off views
 
 ``make views`` writes every view into ``build/views/``: the merged GDS, the
 abstract (LEF), the timing models and SPEF at SS and FF, the netlist, each
-mode's constraints written out resolved, and the register file's
-wire-length report. The timing models come from constraints without the
-port driving cell, which the chip gives itself. The models' clock-to-output
-arcs carry no derate, so the top applies its own OCV to them.
-``make views-check`` reads each view back (run 25, in the record of runs 18
-and 25).
+mode's constraints at SS and at FF written out resolved, and the register
+file's wire-length report. The constraints and the timing models leave out
+the port driving cell, which the chip gives itself, and the constraints
+hold each port delay as a number (section Input stream and port budgets).
+The models' clock-to-output arcs carry no derate, so the top applies its
+own OCV to them. ``make views-check`` reads each view back. It also times
+the views' netlist on the views' SPEF with each corner's func SDC and the
+constraints' drivers, and compares the worst setup and hold slack of each
+port group with those of a sign-off report of the same layout,
+``VIEWS_SIGNOFF`` (by default ``make signoff``'s). It fails where the two
+differ by more than 2 ps or either is negative. In run 36 the 18 port groups
+agreed with sign-off within 1.4 ps at setup and 1.6 ps at hold at SS and
+within 0.1 ps at FF, and the read-back ended with the four misses listed
+under Limits and open items: the notch placement, ``rst_n`` and
+``in_valid`` in the timing models, and mode ``shift`` in OpenSTA.

@@ -391,8 +391,9 @@ frame distributor, and the core keeps a margin m = 2.16 um on every edge, the
 notch's included. The L core then has the area 1.125 H^2 - 5 m H + 4 m^2,
 which gives H = 134.46 um and W = 201.69 um after rounding to rows and sites,
 with the notch's corner at (100.872, 67.230) um and 18,908 um2 of L core
-(46.1% used). The outline is a real six-point die, so the notch needs no
-blockage.
+(46.1% used). After routing, the cells and macros fill 50.35% of the L core,
+with taps and spare cells left out (run 34). The outline is a real six-point
+die, so the notch needs no blockage.
 
 =====================  ======================================================
 object                 place
@@ -416,11 +417,14 @@ The register-file rule is that routed wire from any entry flop to its capture
 flop is at most 60 um, counted over every net along the path with each net's
 whole route, branches to other loads included. The fence's diagonal is 67 um,
 so the placer alone left 69 entry flops over the limit. During timing-driven
-placement only, the flow bounds the entry-to-capture paths at 400 ps, and
+placement only, the flow bounds the entry-to-capture paths at 370 ps, and
 removes the bound before repair. At 450 ps one path still came to 63.7 um,
 from an entry whose output net runs 36.8 um to the four read lanes' first
 multiplexers, through a capture register 17.1 um from its shifter output
-(run 16); at 400 ps the longest path is 54.9 um (run 17). The register
+(run 16), and at 400 ps the longest path was 54.9 um (run 17). The bound
+came down to 370 ps when spare cells joined the fence (see Spare cells), and
+the longest path is now 55.8 um, from ``u_post_rf.g_entry[7].value[27]`` to
+``u_post_rf.g_read[3].captured[97]`` (run 34). The register
 file's own scan chains keep scan links off the entries' output nets (see
 Scan).
 
@@ -434,6 +438,74 @@ more wire and 7 to 14 ps of setup at every stage from placement to the
 clock tree, cleared none of the congestion at the notch's inner edge, and
 left the drop's worst points, which lie on the SRAMs, where they were
 (run 12), so the density stays at 0.62.
+
+Spare cells
+~~~~~~~~~~~
+
+A later change of function must be possible in the metal layers alone, so
+the floorplan carries groups of spare cells. The mix follows the synthesized
+netlist's 38,891 cells, counted by function:
+
+=========  =====  ===========================  ====================================
+cell       count  in the synthesized netlist   reason
+=========  =====  ===========================  ====================================
+INVx1      2      5,844 inverters              the most used gate; one can also
+                                               complement a select or a result
+BUFx2      1      32 (3,173 after repair)      drives a long patch wire or adds
+                                               hold delay
+NAND2x1    1      428                          small enables and qualifiers
+NOR2x1     1      238                          small enables and qualifiers
+AO32x1     1      5,336                        the most used AND-OR; with inputs
+                                               joined it also serves as AO22 or
+                                               AO21
+OAI22x1    1      960                          the most used OR-AND-invert; as
+                                               OAI21 with two inputs joined
+XOR2x2     1      960, and 667 XNOR2           parity and syndrome logic; the size
+                                               that synthesis uses most
+AO22x1     1      230                          the kit has no two-input
+                                               multiplexer, so AO22 with one of the
+                                               inverters on its select is one
+SDFHx1     1      10,239 flip-flops            a new state bit, as a scan flip-flop
+ICGx2      1      930 clock gates              a gated clock for new registers
+TIELOx1    1      --                           ties the group's 29 inputs low
+=========  =====  ===========================  ====================================
+
+A group is 12 cells in one row, 5.83 um long, with the tie cell in the
+middle. Every input of the group, the clock pins of the flip-flop and the
+clock gate included, is tied low by the group's own ``TIELOx1`` through a
+net of its own (``spare_NN_low``), and no output drives anything. The spare
+flip-flop is therefore on no scan chain, and no spare hangs on the clock
+tree. The cells are in RVT, the flavour of three quarters of the netlist.
+
+The groups stand on a square grid of 17 um pitch, centred on the L core's
+bounding box. Each grid point gets a group at the nearest free stretch of a
+row within half a pitch. A stretch is free where it is clear of the macros
+and their 2 um halos, of the SRAMs' pin channels (10 um east of each
+posterior SRAM, 3 um on the message SRAMs' pin sides) and of the taps, and a
+group lies wholly inside the register-file fence or wholly outside it. Grid
+points in the notch, in the row of posterior SRAMs and in the channels get
+no group. The result is 64 groups and 768 cells, 1.6% of the 47,118 placed
+cells, and no point of the rows lies farther than 13.6 um from a group's
+centre (run 34). In a floorplan tried on an 18 um grid before run 27, the
+point beside the last posterior SRAM fell in its pin channel and was
+dropped, which left the channel's north end 17.8 um from a group, so the
+pitch is 17 um.
+
+Six groups lie inside the register-file fence, whose cells fill about 60% of
+it. With them inside, the placement bound of 400 ps left one
+entry-to-capture path at 63.3 um (run 27), against 55.4 um with none inside
+(run 28). The bound is now 370 ps, which gives 55.8 um with the six groups
+inside (run 29), so the fence keeps its spares.
+
+The groups are placed after the scan flip-flops are swapped in and before
+the first global placement, with status FIXED and a ``dont_touch`` mark on
+every cell and tie net, so that placement, repair, the clock tree, the ECO
+stage and fill leave them as they are. The floorplan writes their list
+(``reports/spares.tsv``), and the layout check holds the final DEF to it:
+every listed cell in its place and orientation, fixed, with the group's mix,
+its inputs on its own tie cell and its outputs open, and no row point
+farther than 15 um from a group. The spare cells are left out of the
+starting utilization, since they came after the outline was frozen.
 
 RTL freeze
 ~~~~~~~~~~
@@ -457,9 +529,9 @@ its M4 rails, joined to the M6 straps. Signals route on M1 to M7.
 
 Static drop must stay within 2% of the supply (12.6 mV at 0.63 V) on each
 rail, with 1.5 mW for each SRAM on top of its own power. After the SRAM
-clocks were gated, each SRAM draws about 3.3 mW of its own at the sustained
-workload, so 4.8 mW with the 1.5 mW, or 7.6 mA at 0.63 V, out of the block's
-48.3 mW (run 16). The SRAMs are the worst points on both rails, because
+clocks were gated, each SRAM draws about 3.5 mW of its own at the sustained
+workload, so 5.0 mW with the 1.5 mW, or 7.9 mA at 0.63 V, out of the block's
+48.37 mW (run 34). The SRAMs are the worst points on both rails, because
 their current comes down a narrow stack to their M4 rails. With the M7
 straps every 21.6 um the drop was 2.13% on VDD (run 19), so they stay at
 10.8 um.
@@ -472,8 +544,10 @@ at five origins (runs 17 and 20 to 23). The worst point is always at the
 north-west posterior SRAM, about (6.3, 115.5) um, and its drop follows the
 distance from there to its rail's nearest bump: 1.84% at 39.1 um, 1.90% and
 1.93% at 44.6 um, and 2.13% at 46.4 um, where only four VSS bumps remain
-inside the L. The integration notes state the map, with a bump of each rail
-within 40 um of that point, as a requirement on the chip.
+inside the L. On the release layout the map as stated gives 1.84% (11.6 mV)
+on VDD and 1.48% (9.35 mV) on VSS (run 34). The integration notes state the
+map, with a bump of each rail within 40 um of that point, as a requirement on
+the chip.
 
 Scan
 ----
@@ -482,14 +556,14 @@ After the floorplan every flop but the synchronizer's two becomes the kit's
 ``SDFHx1``, whose scan enable is ``scan_en``. After a first global placement
 the chains are stitched by location. The register file's 2,240 flops form
 seven chains of 320 of their own, inside its fence, and the other 7,999 form
-the remaining 25 chains of at most 320. Each set is sorted from south to
-north into bands of equal count, and each chain runs east along the lower
-half of its band and back west along the upper half, so that ``scan_in``
-and ``scan_out`` both sit on the west edge. A register-file chain leaves the
-fence through its output buffer, which joins the fence, so no entry's output
-net carries a scan link out of the fence (see the register-file rule under
-Floorplan). ``SDFHx1`` has only an inverted output, so a chain inverts at
-every link.
+the remaining 25 chains, 24 of 320 and one of 319 (run 34). Each set is
+sorted from south to north into bands of equal count, and each chain runs
+east along the lower half of its band and back west along the upper half, so
+that ``scan_in`` and ``scan_out`` both sit on the west edge. A register-file
+chain leaves the fence through its output buffer, which joins the fence, so
+no entry's output net carries a scan link out of the fence (see the
+register-file rule under Floorplan). ``SDFHx1`` has only an inverted output,
+so a chain inverts at every link.
 
 Resets
 ------
@@ -519,17 +593,18 @@ synthesis.
 
 The tree is built at the slow corner with a skew target of 30 ps, sinks
 aimed at 50 ps of slew and M5 as its wire layer. In the release layout it
-has 708 buffers, 637 of them leaves, and 227 of its buffers stand inside
+has 787 buffers, 689 of them leaves, and 237 of its buffers stand inside
 the register-file fence. Sign-off reads a mean register clock arrival of
-309 ps at SS, a skew of 58.6 ps across all registers, 34.9 ps at most
+349 ps at SS, a skew of 66.1 ps across all registers, 38.2 ps at most
 between a port register and the mean (the limit is 47.1 ps, 5% of the
-period), and 28.4 ps of clock-pin slew at TT. The flow's own report at SS
-puts the worst clock pin at 59.7 ps, a gate pin of ``u_msg_store.g_macro[0]``,
-against the tree's target of 60 ps (run 24). In run 24's layout, read on
-its extracted wires, the late arrivals at SS lie within 21.2 ps over the 385
-ungated registers and within 16.4 ps behind any one clock gate, but the mean
-arrival behind one gate differs from that behind another by up to 58.5 ps,
-and this makes the spread of 65.7 ps over the register clock pins. The tree
+period), and 30.3 ps of clock-pin slew at TT. The flow's own report at SS
+puts the worst clock pin at 58.2 ps, the clock pin of the read clock gate of
+``u_post_store.g_macro[3]``, against the tree's target of 60 ps (run 34).
+In run 24's layout, read on its extracted wires, the late arrivals at SS lie
+within 21.2 ps over the 385 ungated registers and within 16.4 ps behind any
+one clock gate, but the mean arrival behind one gate differs from that
+behind another by up to 58.5 ps, and this makes the spread of 65.7 ps over
+the register clock pins. The tree
 builder clocks a gate earlier the more buffer levels follow it (the 918
 register gates' clock pins arrive from 221 to 319 ps), and the spread is
 where this falls short. The five register-file entries whose gates drive two
@@ -540,7 +615,9 @@ registers' late mean of 338.1 ps, while the early end (29.2 ps before it) is
 check-node unit registers within 34 um of the south edge. The clock-tree
 stage's DEF of the same layout, timed on placement estimates, already
 spreads these pins over 70.6 ps with the same entries latest, so routing did
-not cause the spread.
+not cause the spread. In run 34's layout, read the same way, the register
+clock pins spread over 70.6 ps late and 63.8 ps early at SS
+(``flow/clock_report.tcl``).
 
 Each SRAM wrapper also gates the macro's two clocks, the read clock by the
 read enable and the write clock by the write enable, each through its own
@@ -570,3 +647,56 @@ pin, which keeps both the tree's branch to the gate and the buffer's wire to
 the pin within the tree's slew target. The pair takes the place of a leaf
 buffer, so the macro sees about the registers' arrival, late by the
 difference between the pair's delay and the leaf's.
+
+Metal-only changes
+------------------
+
+A change of function after a release is made in the metal layers alone, with
+the spare cells (section Floorplan, Spare cells). Every cell keeps its place
+and orientation, spares, taps, fill and decaps included, and so do the power
+grid (the M1 and M2 rails, the straps on M5 to M7 and the M8 and M9 mesh with
+their vias), the pins and the outline. Only signal wires and their vias on M1
+to M7 change.
+
+The base is the release's routed database, rebuilt from the release's commit
+in a clean checkout with ``make final`` at the release's thread count. The
+flow is deterministic there: two builds of one commit gave the same DEF
+(runs 17 and 24). The change is a script on that database, like the ECO
+stage, with any RTL or test change kept as a patch that make applies to a
+copy of the design. From the synthesized new RTL it takes the cone to add,
+gives each new gate to a spare of the nearest group, takes the spare's inputs
+off the group's ``spare_NN_low`` net, connects its pins, removes the wires of
+every net it touched and routes them again with the incremental global and
+detailed router. It places, moves, resizes and removes no cell and leaves
+the fill as it is.
+
+A spare flip-flop or clock gate takes its clock from the nearest leaf buffer
+of the register tree that has no clock gate above it, as the SRAM clock gates
+do (section Clocks, modes and gating): a wire from that buffer's output net
+to the spare's ``CLK`` pin, on M1 to M7. A spare gate then clocks the spare
+flip-flops behind it through their own ``CLK`` wires. The tree has 52 such
+leaf buffers, and a spare clock gate lies 19.6 um from the nearest on
+average and 61.3 um at most (run 34, ``flow/clock_report.tcl``), so
+the leaf gains one clock pin and a wire of that length, whose arrival and
+skew the change's sign-off times like any other. A change may instead tap
+the wire of an ungated tree net where it passes nearer.
+
+The change has a sign-off configuration of its own, with the same limits and
+a ``[frozen]`` table against the base's DEF:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/base/final.def"
+   keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+   layers = ["V7", "M8", "V8", "M9"]
+   reason = "metal-only change on the release's layout"
+
+``placement`` and ``base_layers`` fail on any cell, fill or tap that was
+added, removed, moved, turned or resized, ``pins``, ``pin_order``,
+``ports`` and ``outline`` on any change at the boundary, and ``layers`` on
+any wire, via or fill that changed on the layers that carry power alone. The
+rails and straps on M1 to M7 share their layers with signal wires, which the
+change may alter, so the frozen check does not cover them. The change script
+touches no special net, and sign-off's grid and drop checks run again on the
+changed layout.

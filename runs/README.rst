@@ -44,6 +44,9 @@ run  commit       stage reached     WNS (ps)    TNS (ps)    hold        overflow
 31   3b47aeb      views read-back   +65.1       0           +9.3        0         0           9,603
 32   4321cdd      views read-back   +44.1       0           +9.5        0         0           9,691
 33   uncommitted  cts               --          --          --          --        --          --
+34   f7567e5      sign-off (whole)  +44.1       0           +9.5        0         0           9,691
+35   f7567e5      sign-off release  +44.1       0           +9.5        0         0           9,691
+36   f7567e5      views read-back   +44.1       0           +9.5        0         0           9,691
 ===  ===========  ================  ==========  ==========  ==========  ========  ==========  =====
 
 From run 02 on, overflow counts gcell edges over their real capacity at the
@@ -92,7 +95,9 @@ run record. Run 33 took the ``dont_touch`` mark to the spare flip-flops
 through the clock-tree stage. Run 31 reads release 1.0's views back with
 the new constraints, and run 32 reads run 30's views back against its
 sign-off (12-view-constraints.rst). Runs 27 to 29 give the router's figures
-after the ECO; runs 30 and 32 give sign-off's. ``layout.png`` is run 24's
+after the ECO; runs 30 and 32 give sign-off's. Run 34 is release 1.1, ``make signoff`` from a clean checkout of commit
+f7567e5, run 35 the sign-off command's release run on its layout, and run
+36 reads its views back (13-release-1.1.rst). ``layout.png`` is run 34's
 ``build/flow/pictures/final_routes.png`` from ``make pictures``, scaled to
 800 pixels wide with ImageMagick's ``convert``.
 
