@@ -264,9 +264,9 @@ verdict pins [expr {$pins > 0 && ![llength $side_faults]}] \
 
 # Routing layers: pins and signal wires up to M7, and the flow set to route no higher
 set settings [open [file join [file dirname [info script]] .. flow settings.tcl]]
-set text [read $settings]
+set settings_text [read $settings]
 close $settings
-set layer_settings [regexp -all -inline {set (?:signal|clock)_layers (M\d+)-(M\d+)} $text]
+set layer_settings [regexp -all -inline {set (?:signal|clock)_layers (M\d+)-(M\d+)} $settings_text]
 if {![llength $layer_settings]} { lappend layer_faults "no signal_layers or clock_layers in flow/settings.tcl" }
 foreach {line low high} $layer_settings {
     if {[[$tech findLayer $high] getRoutingLevel] > $top_level} { lappend layer_faults "flow/settings.tcl: $line" }
@@ -435,12 +435,9 @@ if {$stage eq "global"} {
 # and no point of the rows farther than spare_reach from a group
 set spare_reach 15.0
 set spare_faults {}
-set settings [open [file join [file dirname [info script]] .. flow settings.tcl]]
-set text [read $settings]
-close $settings
 set mix [dict create]
-if {[regexp {set spare_group \{([^\}]*)\}} $text -> group_text] && [regexp {set spare_tie (\S+)} $text -> tie_cell]
-        && [regexp {set spare_flavour (\S+)} $text -> flavour]} {
+if {[regexp {set spare_group \{([^\}]*)\}} $settings_text -> group_text] && [regexp {set spare_tie (\S+)} $settings_text -> tie_cell]
+        && [regexp {set spare_flavour (\S+)} $settings_text -> flavour]} {
     foreach {cell count} [concat $group_text [list $tie_cell 1]] { dict set mix ${cell}_ASAP7_75t_$flavour $count }
 } else {
     lappend spare_faults "no spare_group, spare_tie or spare_flavour in flow/settings.tcl"
