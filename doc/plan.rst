@@ -429,15 +429,19 @@ file's own scan chains keep scan links off the entries' output nets (see
 Scan).
 
 The placer packs the cells at its target density of 0.62 round what they
-connect to, which all lies west of x = 125 um: the fence, the SRAMs, the
-input pins above the fence, the output pins between x = 48.7 and 99.5 um on
-the south edge, and the west edge's pins. The free quarter of the L core
-therefore collects at the east end of the south arm, beyond x of about
-172 um. Spreading the cells over the whole L at a density of 0.52 cost 10%
-more wire and 7 to 14 ps of setup at every stage from placement to the
-clock tree, cleared none of the congestion at the notch's inner edge, and
-left the drop's worst points, which lie on the SRAMs, where they were
-(run 12), so the density stays at 0.62.
+connect to, which all lies west of the east message SRAM's east edge at
+x = 110.1 um: the fence, the SRAMs, the input pins above the fence, the
+output pins between x = 45.2 and 51.3 um on the south edge, and the west
+edge's pins. The logic therefore ends at x = 176.5 um, and the east end of
+the south arm beyond it holds only taps and spare cells. That end is the
+largest free area of the L core, about 1,750 of the 4,800 um2 that hold no
+logic, and most of the rest lies along the west edge and in the channels
+between the posterior SRAMs. These figures are from run 34's placement, and
+its final layout gives the same. Spreading the cells over the whole L at a
+density of 0.52 cost 10% more wire and 7 to 14 ps of setup at every stage
+from placement to the clock tree, cleared none of the congestion at the
+notch's inner edge, and left the drop's worst points, which lie on the
+SRAMs, where they were (run 12), so the density stays at 0.62.
 
 Spare cells
 ~~~~~~~~~~~
