@@ -11,10 +11,11 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version
 # Layout scripts take OpenROAD's command line
 PNR = $(LAYPNR) -exit
 
-# Synthesis: the script reads its inputs from the environment
+# Synthesis: the script reads its inputs from the environment.
+# run_synthesis OUT, RTL
 define run_synthesis
-env SYNTH_OUT=$(SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC) SYNTH_RTL="$(RTL)" \
-	$(GATESYN) tools/synth.tcl > $(SYNTH)/synth.log 2>&1
+env SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC) SYNTH_RTL="$(2)" \
+	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1
 endef
 
 # Equivalence of a netlist to the RTL. eqcheck refuses paths through links
@@ -28,12 +29,14 @@ LIB_SS := $(foreach flavour,LVT RVT SLVT,\
 MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 EQ_WALL ?= 3600
 
-# eq_job NAME, NETLIST, extra job lines: reference, netlist copy and job file
+# eq_job NAME, NETLIST, extra job lines, reference options, netlist filter,
+# and optionally the synthesis folder and RTL in place of the base's:
+# reference, netlist copy and job file
 define eq_job
 rm -rf $(EQ)/$(1) && mkdir -p $(EQ)/$(1)/in
-cp -r $(SYNTH)/hints $(EQ)/$(1)/in/hints
+cp -r $(or $(6),$(SYNTH))/hints $(EQ)/$(1)/in/hints
 $(GATESYN) ref --top chiusi_ldpc $(addprefix --lib ,$(LIB_SS) $(MACRO_LIBS)) $(4) \
-	-o $(EQ)/$(1)/in/ref.v --findings $(EQ)/$(1)/findings.txt $(RTL) > $(EQ)/$(1)/ref.log 2>&1
+	-o $(EQ)/$(1)/in/ref.v --findings $(EQ)/$(1)/findings.txt $(or $(7),$(RTL)) > $(EQ)/$(1)/ref.log 2>&1
 $(5) $(2) > $(EQ)/$(1)/in/net.v
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
