@@ -8,6 +8,8 @@ export PLATFORM_DIR
 BUILD := build
 SYNTH := $(BUILD)/synth
 FLOW := $(BUILD)/flow
+ECO1 := $(BUILD)/eco1
+ECO1_FLOW := $(ECO1)/flow
 
 RTL := rtl/ldpc_pkg.sv $(sort $(filter-out rtl/ldpc_pkg.sv,$(wildcard rtl/*.sv)))
 SDC := constraints/func.sdc
@@ -36,7 +38,7 @@ $(SYNTH)/inputs.sha: $(RTL) $(CONSTRAINTS) tools/synth.tcl FORCE
 
 $(SYNTH)/chiusi_ldpc.v: $(SYNTH)/inputs.sha
 	rm -rf $(SYNTH)/stages $(SYNTH)/hints
-	$(run_synthesis)
+	$(call run_synthesis,$(SYNTH),$(RTL))
 
 # Floorplan: outline, macros, fence, taps, power grid, pins and scan flip-flops
 floorplan: $(FLOW)/1_floorplan.odb
@@ -107,18 +109,46 @@ CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavo
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(FLOW)/final.gds: $(FLOW)/final.def flow/merge_gds.py
+$(FLOW)/final.gds $(ECO1_FLOW)/final.gds: %/final.gds: %/final.def flow/merge_gds.py
+	mkdir -p $*/logs
 	$(PYTHON_EXE) flow/merge_gds.py --def $< --top chiusi_ldpc --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --gds $(CELL_GDS) \
-		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@.new > $(FLOW)/logs/6_gds.log 2>&1
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@.new > $*/logs/6_gds.log 2>&1
+	mv $@.new $@
+
+# Metal-only change 1 on the checked base (tools/eco1.mk checks the digests,
+# eco/src.mk writes the patched copy of the RTL, model and bench). The stage
+# runs on the base's routed database with its own thread count, so that it
+# repeats exactly, and the change's shapes and nets are counted against the
+# base's DEF.
+ECO1_THREADS := 4
+.PHONY: eco1
+eco1: $(ECO1_FLOW)/final.gds $(ECO1_FLOW)/reports/eco_diff.txt
+
+$(ECO1_FLOW)/eco1.sha: $(ECO1)/base.sha $(FLOW)/final.odb $(FLOW_COMMON) flow/eco1.tcl flow/eco1_edits.tcl FORCE
+	$(stamp)
+
+$(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.v $(ECO1_FLOW)/reports/nets_touched.txt &: \
+		$(ECO1_FLOW)/eco1.sha
+	mkdir -p $(ECO1_FLOW)/logs
+	env $(LAYOUT_ENV) FLOW_RESULTS=$(ECO1_FLOW) FLOW_THREADS=$(ECO1_THREADS) ECO_BASE=$(FLOW) \
+		$(PNR) flow/eco1.tcl > $(ECO1_FLOW)/logs/eco1.log 2>&1
+
+$(ECO1_FLOW)/reports/eco_diff.txt: $(FLOW)/final.def $(ECO1_FLOW)/final.def $(ECO1_FLOW)/reports/nets_touched.txt \
+		scripts/eco_diff.py
+	python3 scripts/eco_diff.py --base $(FLOW)/final.def --changed $(ECO1_FLOW)/final.def \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --touched $(ECO1_FLOW)/reports/nets_touched.txt \
+		--report $@.new
 	mv $@.new $@
 
 # Hand-off views, all in one folder: GDS, abstract, netlist, timing models,
 # SPEF and the constraints of both modes at the slow and fast corners, and the
-# register file's wire-length report. Each corner's model comes from a session
-# with that corner alone, and from constraints without the port driving cell,
-# which the integrating level gives itself. The drivers go to the read-back.
-VIEWS := $(BUILD)/views
+# register file's wire-length report, from the layout in VIEWS_LAYOUT. Each
+# corner's model comes from a session with that corner alone, and from
+# constraints without the port driving cell, which the integrating level gives
+# itself. The drivers go to the read-back.
+VIEWS ?= $(BUILD)/views
+VIEWS_LAYOUT ?= $(FLOW)
 VIEWS_WORK := $(VIEWS)/work
 VIEW_SDC := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS)/chiusi_ldpc_$(mode)_$(corner).sdc))
 VIEW_FILES := $(addprefix $(VIEWS)/chiusi_ldpc,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef) $(VIEW_SDC) \
@@ -130,17 +160,17 @@ $(VIEWS_WORK)/sdc/func.sdc $(VIEWS_WORK)/sdc/shift.sdc $(VIEWS_WORK)/sdc/drivers
 	for file in $(CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	sed -n '/set_driving_cell/p' $(CONSTRAINTS) > $(@D)/drivers.sdc
 
-VIEW_ENV = $(LAYOUT_ENV) VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
+VIEW_ENV = $(LAYOUT_ENV) FLOW_RESULTS=$(VIEWS_LAYOUT) VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
 
 # Each corner's SPEF comes from OpenROAD's extractor on the final DEF, with the
 # platform's layer and via resistances, which is how sign-off extracts the
 # layout. The router's own extraction gave 11% more wire capacitance (run 32).
-$(VIEWS)/chiusi_ldpc_%.spef: $(FLOW)/final.def flow/views_spef.tcl $(FLOW_COMMON)
+$(VIEWS)/chiusi_ldpc_%.spef: $(VIEWS_LAYOUT)/final.def flow/views_spef.tcl $(FLOW_COMMON)
 	mkdir -p $(VIEWS_WORK)
 	env $(VIEW_ENV) VIEW_CORNER=$* openroad -no_init -exit flow/views_spef.tcl > $(VIEWS_WORK)/spef_$*.log 2>&1
 	test -s $@
 
-$(VIEWS)/chiusi_ldpc_%.lib: $(FLOW)/final.odb $(VIEWS)/chiusi_ldpc_%.spef $(VIEWS_WORK)/sdc/func.sdc flow/views.tcl \
+$(VIEWS)/chiusi_ldpc_%.lib: $(VIEWS_LAYOUT)/final.odb $(VIEWS)/chiusi_ldpc_%.spef $(VIEWS_WORK)/sdc/func.sdc flow/views.tcl \
 		flow/report.tcl $(FLOW_COMMON)
 	env $(VIEW_ENV) FLOW_SDC=$(VIEWS_WORK)/sdc/func.sdc VIEW_CORNER=$* $(PNR) flow/views.tcl \
 		> $(VIEWS_WORK)/views_$*.log 2>&1
@@ -150,7 +180,7 @@ $(VIEWS_WORK)/router_abstract.lef: $(VIEWS)/chiusi_ldpc_SS.lib
 
 # Each mode's constraints at each corner as the timer holds them, with no
 # sourced file, variable or reference pin left (chiusi_ldpc_func_SS.sdc)
-$(VIEWS)/chiusi_ldpc_%.sdc: $(FLOW)/final.odb $(VIEWS)/chiusi_ldpc_SS.spef $(VIEWS)/chiusi_ldpc_FF.spef \
+$(VIEWS)/chiusi_ldpc_%.sdc: $(VIEWS_LAYOUT)/final.odb $(VIEWS)/chiusi_ldpc_SS.spef $(VIEWS)/chiusi_ldpc_FF.spef \
 		$(CONSTRAINTS) flow/views_sdc.tcl $(FLOW_COMMON)
 	mkdir -p $(VIEWS_WORK)/sdc
 	env $(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -164,16 +194,16 @@ $(VIEWS)/chiusi_ldpc_%.sdc: $(FLOW)/final.odb $(VIEWS)/chiusi_ldpc_SS.spef $(VIE
 # (abstract_outline.py). The clearance is just over the signal layers'
 # wide-metal spacing of 0.072 um.
 ABSTRACT_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8
-$(VIEWS)/chiusi_ldpc.lef: $(VIEWS_WORK)/router_abstract.lef $(FLOW)/final.def flow/abstract_outline.py
-	$(PYTHON_EXE) flow/abstract_outline.py --lef $< --def $(FLOW)/final.def --layers $(ABSTRACT_LAYERS) \
+$(VIEWS)/chiusi_ldpc.lef: $(VIEWS_WORK)/router_abstract.lef $(VIEWS_LAYOUT)/final.def flow/abstract_outline.py
+	$(PYTHON_EXE) flow/abstract_outline.py --lef $< --def $(VIEWS_LAYOUT)/final.def --layers $(ABSTRACT_LAYERS) \
 		--power-layer M9 --clearance 0.08 --max-raise 0.2 --out $@.new > $(VIEWS_WORK)/abstract.log
 	mv $@.new $@
 
-$(VIEWS)/chiusi_ldpc.v: $(FLOW)/final.v
+$(VIEWS)/chiusi_ldpc.v: $(VIEWS_LAYOUT)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/chiusi_ldpc.gds: $(FLOW)/final.gds
+$(VIEWS)/chiusi_ldpc.gds: $(VIEWS_LAYOUT)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -205,29 +235,67 @@ views-check: $(VIEW_FILES)
 		env $(VIEW_ENV) CHECK_WORK=$(VIEWS_CHECK) CHECK_SIDE=flat CHECK_MODE=$$mode CHECK_CORNER=SS \
 			$(PNR) flow/views_check_timing.tcl > $(VIEWS_CHECK)/router_flat_$${mode}_SS.log 2>&1; \
 	done
-	-$(PYTHON_EXE) flow/views_check_signoff.py --check $(VIEWS_CHECK) --signoff $(VIEWS_SIGNOFF) --def $(FLOW)/final.def \
+	-$(PYTHON_EXE) flow/views_check_signoff.py --check $(VIEWS_CHECK) --signoff $(VIEWS_SIGNOFF) --def $(VIEWS_LAYOUT)/final.def \
 		--mode func --corners SS FF --tolerance $(SIGNOFF_SLACK_TOLERANCE) > $(VIEWS_CHECK)/signoff_ports.log 2>&1
 	tclsh flow/views_check_summary.tcl $(VIEWS_CHECK)
 
 # The report is a view whether the wire rule passes or not; the verdict is
 # the rf-wires check's in sign-off. Only a report without its summary fails here.
-$(VIEWS)/rf_wire_length.rpt: $(FLOW)/final.def scripts/rf_wires.py
+$(VIEWS)/rf_wire_length.rpt: $(VIEWS_LAYOUT)/final.def scripts/rf_wires.py
 	mkdir -p $(VIEWS_WORK)
 	$(MAKE) --no-print-directory rf-wires ROUTED_DEF=$< RF_REPORT=$@ OWN=$(VIEWS_WORK) || test -s $@
 	grep -q -E '^(PASS|FAIL) rf_wires' $@
 
-# Sign-off: the whole layout from a clean checkout, the sign-off command and
-# the project's own checks. Fragments from tools/ and scripts/ add their
-# targets to PROJECT_CHECKS. Every check runs, and any failure fails the target.
+# Sign-off: the base and the change from a clean checkout, the sign-off
+# command on each and the project's own checks on each layout. Fragments from
+# tools/ and scripts/ add their targets to PROJECT_CHECKS. Every check runs,
+# and any failure fails the target.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/eco1
 SIGNOFF_JOBS ?= 8
 PROJECT_CHECKS := check test xcheck
 
-signoff: gds views
+signoff: gds views eco1 eco1-views
 	status=0; \
 	signoff run signoff/chiusi_ldpc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/signoff.log; \
 	for target in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	signoff run signoff/chiusi_ldpc_eco1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO1_OUT) \
+		> $(BUILD)/signoff_eco1.log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/signoff_eco1.log; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
+
+# The change's views from its own layout, and their read-back against its
+# sign-off run. Its abstract must equal the base's. The change's own paths and
+# its flop's clock are timed on the views' SPEF at SS and FF.
+ECO1_VIEWS := $(ECO1)/views
+.PHONY: eco1-views eco1-views-check eco1-checks
+eco1-views: eco1
+	$(MAKE) --no-print-directory views VIEWS=$(ECO1_VIEWS) VIEWS_LAYOUT=$(ECO1_FLOW)
+
+eco1-views-check: eco1-views views
+	$(MAKE) --no-print-directory views-check VIEWS=$(ECO1_VIEWS) VIEWS_LAYOUT=$(ECO1_FLOW) \
+		VIEWS_SIGNOFF=$(SIGNOFF_ECO1_OUT)
+	cmp $(ECO1_VIEWS)/chiusi_ldpc.lef $(VIEWS)/chiusi_ldpc.lef && echo "abstract: the change's LEF equals the base's"
+	for corner in SS FF; do \
+		env CHECK_CORNER=$$corner VIEWS=$(ECO1_VIEWS) CHECK_DRIVERS=$(ECO1_VIEWS)/work/sdc/drivers.sdc \
+			FLOW_THREADS=$(THREADS) openroad -no_init -exit flow/eco1_timing.tcl > $(ECO1)/timing_$$corner.log 2>&1; \
+		status=$$?; grep -E '^(eco1|PASS|FAIL)' $(ECO1)/timing_$$corner.log; test $$status -eq 0 || exit 1; \
+	done
+
+# The project's own checks on the change's layout, the four-state check on
+# its RTL and the equivalence of its netlist
+ECO1_OWN = OWN=$(ECO1)/owncheck ROUTED_DEF=$(ECO1_FLOW)/final.def SCAN_NETLIST=$(ECO1_FLOW)/final.v \
+	SCAN_STITCH=$(ECO1_FLOW)/reports/scan_chains.tsv SPARES_USED=$(ECO1_FLOW)/reports/spares_used.tsv \
+	RF_REPORT=$(ECO1)/owncheck/rf_wire_length.rpt
+eco1-checks: eco1
+	status=0; \
+	for target in scan-sim rf-wires final-targets own-checks-test; do \
+		$(MAKE) --no-print-directory $$target $(ECO1_OWN) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(ECO1_RTL)" XCHECK_DIR=$(ECO1)/xcheck || status=1; \
+	$(MAKE) --no-print-directory eq-eco1 || status=1; \
 	exit $$status
 
 # Equivalence of the synthesized and the placed netlist to the RTL
@@ -272,8 +340,9 @@ bump-sources: $(FLOW)/final.def scripts/bump_sources.py
 # Each project check must fail on a bad input
 test:
 	python3 scripts/test_checks.py --flow $(FLOW)
+	python3 scripts/test_eco_diff.py
 
 FORCE:
 
 # Fragments with the project's own sign-off checks
-include $(filter-out tools/flow.mk,$(wildcard tools/*.mk)) $(wildcard scripts/*.mk)
+include $(filter-out tools/flow.mk,$(wildcard tools/*.mk)) $(wildcard scripts/*.mk) $(wildcard eco/*.mk)
