@@ -16,6 +16,13 @@ SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW)/final.v $(FLOW)/4_route.v $(FLOW)
 SCAN_STITCH ?= $(FLOW)/reports/scan_chains.tsv
 ROUTED_DEF ?= $(firstword $(wildcard $(FLOW)/final.def $(FLOW)/4_route.def) $(FLOW)/final.def)
 
+# Spare cells: the floorplan's list, and those that a metal-only change put to
+# use. The base uses none and gets a list with the header alone; a change
+# names its own list, and its own stitch list in SCAN_STITCH.
+SPARES_LIST ?= $(FLOW)/reports/spares.tsv
+SPARES_UNUSED_LIST ?= $(OWN)/spares_used_none.tsv
+SPARES_USED ?= $(SPARES_UNUSED_LIST)
+
 # Scan shift simulation of every chain
 SCAN_WORK ?= $(OWN)/scan
 SCAN_REPORT ?= $(OWN)/scan_sim.rpt
@@ -30,10 +37,14 @@ RF_TIME ?= 900
 .PHONY: scan-sim rf-wires final-targets own-checks own-checks-test
 PROJECT_CHECKS += scan-sim rf-wires final-targets own-checks-test
 
-scan-sim:
+$(SPARES_UNUSED_LIST):
+	@mkdir -p $(@D)
+	printf 'group\tinstance\tmaster\trole\n' > $@
+
+scan-sim: $(SPARES_USED)
 	@mkdir -p $(SCAN_WORK)
-	python3 scripts/scan_sim.py prepare --netlist $(SCAN_NETLIST) --stitch $(SCAN_STITCH) --work $(SCAN_WORK) \
-		--platform $(PLATFORM_DIR)
+	python3 scripts/scan_sim.py prepare --netlist $(SCAN_NETLIST) --stitch $(SCAN_STITCH) --spares-used $(SPARES_USED) \
+		--work $(SCAN_WORK) --platform $(PLATFORM_DIR)
 	@start=$$(date +%s); \
 	timeout $(SCAN_TIME) $(POPPY) sim -f $(SCAN_WORK)/files.f --top scan_shift_tb --seed $(SCAN_SEED) \
 		--threads $(THREADS) --timescale 1ns/1ps -nospecify +chains=$(SCAN_WORK)/chains.hex +seed=$(SCAN_SEED) \
@@ -52,10 +63,11 @@ rf-wires:
 	test $$status -eq 0 && grep -q '^PASS rf_wires' $(OWN)/rf_wires.log
 
 # Floorplan, scan and layer targets held to the routed design
-final-targets:
+final-targets: $(SPARES_USED)
 	@mkdir -p $(OWN)
 	@echo "layout targets on $(ROUTED_DEF)"
-	python3 scripts/check_targets.py --only placed --placed $(ROUTED_DEF) --report $(OWN)/final_targets.txt
+	python3 scripts/check_targets.py --only placed --placed $(ROUTED_DEF) --spares $(SPARES_LIST) \
+		--spares-used $(SPARES_USED) --stitch $(SCAN_STITCH) --report $(OWN)/final_targets.txt
 
 # Every check runs, and the target fails if one of them failed
 own-checks:
@@ -70,6 +82,6 @@ own-checks:
 	echo "own checks passed: scan-sim rf-wires final-targets xcheck"
 
 # Each check against inputs spoilt for it
-own-checks-test:
+own-checks-test: $(SPARES_USED)
 	python3 scripts/test_own_checks.py --makefile $(OWNCHECK_MK) --netlist $(SCAN_NETLIST) --stitch $(SCAN_STITCH) \
-		--def $(ROUTED_DEF)
+		--spares-used $(SPARES_USED) --def $(ROUTED_DEF) --work $(OWN)/test
