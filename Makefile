@@ -11,6 +11,13 @@ FLOW := $(BUILD)/flow
 ECO1 := $(BUILD)/eco1
 ECO1_FLOW := $(ECO1)/flow
 
+# Stitch list and used spare cells of the layout under check. The base uses
+# none and gets a list with the header alone from tools/owncheck.mk.
+OWN ?= $(BUILD)/owncheck
+SCAN_STITCH ?= $(FLOW)/reports/scan_chains.tsv
+SPARES_UNUSED_LIST ?= $(OWN)/spares_used_none.tsv
+SPARES_USED ?= $(SPARES_UNUSED_LIST)
+
 RTL := rtl/ldpc_pkg.sv $(sort $(filter-out rtl/ldpc_pkg.sv,$(wildcard rtl/*.sv)))
 SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -305,9 +312,9 @@ eq equiv: $(EQ)/synth/pass $(EQ)/place/pass
 check: $(FLOW)/checks.txt
 
 $(FLOW)/checks.txt: $(FLOW)/1_floorplan.def $(FLOW)/2_2_global.def $(FLOW)/2_3_place.def flow/settings.tcl \
-		scripts/check_targets.py scripts/check_layout.tcl
+		scripts/check_targets.py scripts/check_layout.tcl $(SPARES_USED)
 	python3 scripts/check_targets.py --floorplan $(FLOW)/1_floorplan.def --global $(FLOW)/2_2_global.def \
-		--placed $(FLOW)/2_3_place.def --report $@.new
+		--placed $(FLOW)/2_3_place.def --stitch $(SCAN_STITCH) --spares-used $(SPARES_USED) --report $@.new
 	mv $@.new $@
 
 $(FLOW)/1_floorplan.def: $(FLOW)/1_floorplan.odb
@@ -338,8 +345,9 @@ bump-sources: $(FLOW)/final.def scripts/bump_sources.py
 		--origin VDD $(BUMP_VDD) --origin VSS $(BUMP_VSS) --write signoff/chiusi_ldpc.toml
 
 # Each project check must fail on a bad input
-test:
-	python3 scripts/test_checks.py --flow $(FLOW)
+TEST_WORK ?= $(BUILD)/tests/checks
+test: $(SPARES_USED)
+	python3 scripts/test_checks.py --flow $(FLOW) --stitch $(SCAN_STITCH) --spares-used $(SPARES_USED) --work $(TEST_WORK)
 	python3 scripts/test_eco_diff.py
 
 FORCE:

@@ -1,6 +1,8 @@
 # Floorplan, scan and target checks of chiusi_ldpc on one DEF, run by OpenROAD.
 # CHECK_DEF names the DEF, CHECK_STAGE is floorplan, global or placed, and
-# CHECK_REPORT the file that takes one line for each item. Exits 1 on a miss.
+# CHECK_REPORT the file that takes one line for each item. CHECK_SPARES,
+# CHECK_SPARES_USED and CHECK_STITCH name the spare list, the used spares and
+# the stitch list. Exits 1 on a miss.
 
 # The specification's targets
 set utilization 0.46
@@ -57,6 +59,25 @@ proc polygon_area {corners} {
 }
 proc physical {master} { regexp {^(TAPCELL|FILLER|DECAP)} [$master getName] }
 proc sequential {master} { regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName] }
+proc plain {name} { string map {\\ ""} $name }
+proc read_table {variable header} {
+    # Rows of a tab-separated list that must start with the given header
+    if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+        error "no file in $variable"
+    }
+    set path $::env($variable)
+    set file [open $path]
+    set lines [split [string trimright [read $file] "\n"] "\n"]
+    close $file
+    if {[lindex $lines 0] ne [join $header "\t"]} { error "$path does not start with the header '[join $header { }]'" }
+    set rows {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line "\t"]
+        if {[llength $fields] != [llength $header] || [lindex $fields 1] eq ""} { error "$path: unparsed line '$line'" }
+        lappend rows $fields
+    }
+    return $rows
+}
 
 # Outline: the die is an L whose bounding box is 1.5 times as wide as it is
 # tall, with the northeast quarter missing to within a row and a site
@@ -287,6 +308,100 @@ if {$nets_start >= 0} {
 verdict layers [expr {![llength $layer_faults]}] \
     [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] "; "] : "signals on $top_signal_layer and below"}]
 
+# Spare cells: the floorplan's list, and those that a metal-only change put
+# to use. A used spare is held to the rules of an ordinary cell of its kind.
+set spare_faults {}
+set mix [dict create]
+if {[regexp {set spare_group \{([^\}]*)\}} $settings_text -> group_text] && [regexp {set spare_tie (\S+)} $settings_text -> tie_cell]
+        && [regexp {set spare_flavour (\S+)} $settings_text -> flavour]} {
+    foreach {cell count} [concat $group_text [list $tie_cell 1]] { dict set mix ${cell}_ASAP7_75t_$flavour $count }
+} else {
+    lappend spare_faults "no spare_group, spare_tie or spare_flavour in flow/settings.tcl"
+    set tie_cell ""
+}
+set listed [dict create]
+if {[catch {read_table CHECK_SPARES {group instance master x_um y_um orient}} rows]} {
+    lappend spare_faults "spare list: $rows"
+    set rows {}
+}
+foreach row $rows {
+    lassign $row group name master x y orient
+    dict set listed $name [list $group $master [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $orient]
+}
+set used [dict create]
+set used_faults {}
+if {[catch {read_table CHECK_SPARES_USED {group instance master role}} rows]} {
+    lappend used_faults "used spares: $rows"
+    set rows {}
+}
+foreach row $rows {
+    lassign $row group name master role
+    if {![dict exists $listed $name]} {
+        lappend used_faults "$name is used but not a listed spare"
+    } elseif {[lrange [dict get $listed $name] 0 1] ne [list $group $master]} {
+        lappend used_faults "$name is used as $group $master but listed as [lrange [dict get $listed $name] 0 1]"
+    } elseif {$tie_cell ne "" && [string match ${tie_cell}_* $master]} {
+        lappend used_faults "$name is its group's tie cell"
+    } elseif {[dict exists $used $name]} {
+        lappend used_faults "$name is used twice"
+    } else {
+        dict set used $name $role
+    }
+}
+proc used_spare {inst} { dict exists $::used [$inst getName] }
+proc tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+proc drives {net} { expr {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} }
+
+# scan_en reaches every SE through its buffer tree, not inverted
+set enable_nets [dict create]
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL"} { dict set enable_nets [$scan_enable getNet] 0 }
+set pending [dict keys $enable_nets]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} continue
+        set parity [expr {[dict get $enable_nets $net] ^ [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]}]
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $enable_nets [$out getNet]]} {
+                dict set enable_nets [$out getNet] $parity
+                lappend pending [$out getNet]
+            }
+        }
+    }
+}
+proc on_scan_en {inst} {
+    set net [[$inst findITerm SE] getNet]
+    expr {$net ne "NULL" && [dict exists $::enable_nets $net] && ![dict get $::enable_nets $net]}
+}
+
+# A clock pin is on the tree when its net leads back to clk through buffers,
+# inverters and clock gates
+proc clocked {net} {
+    if {$net eq "NULL"} { return 0 }
+    set key [$net getId]
+    if {[info exists ::clock_nets($key)]} { return $::clock_nets($key) }
+    set ::clock_nets($key) 0
+    set ok [expr {"clk" in [lmap bterm [$net getBTerms] { $bterm getName }]}]
+    foreach iterm [$net getITerms] {
+        if {$ok || ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master]} {
+            set ok [clocked [[$inst findITerm A] getNet]]
+        } elseif {[string match ICG* $master]} {
+            set ok [clocked [[$inst findITerm CLK] getNet]]
+        }
+    }
+    set ::clock_nets($key) $ok
+}
+
 # Scan chains, traced from each scan_in through SI and QN to its scan_out.
 # Buffers, inverters and delay cells may stand between two links.
 proc scan_successor {net port} {
@@ -314,39 +429,47 @@ proc scan_successor {net port} {
 }
 if {$stage eq "placed"} {
     set scan_flops [lmap inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { set inst } else continue
+        if {[string match SDFH* [[$inst getMaster] getName]] && (![string match spare_* [$inst getName]] || [used_spare $inst])} {
+            set inst
+        } else continue
     }]
-    # scan_en reaches every SE through its buffer tree, not inverted
-    set enable_nets [dict create [[$block findBTerm scan_en] getNet] 0]
-    set pending [dict keys $enable_nets]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} continue
-            set parity [expr {[dict get $enable_nets $net] ^ [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]}]
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $enable_nets [$out getNet]]} {
-                    dict set enable_nets [$out getNet] $parity
-                    lappend pending [$out getNet]
-                }
-            }
+    set chain_faults {}
+
+    # The stitch list, in order of position
+    set stitched [dict create]
+    if {[catch {read_table CHECK_STITCH {chain position instance}} rows]} {
+        lappend chain_faults "stitch list: $rows"
+        set rows {}
+    }
+    foreach row $rows {
+        if {![string is integer -strict [lindex $row 0]] || ![string is integer -strict [lindex $row 1]]} {
+            lappend chain_faults "stitch list: unparsed line '[join $row { }]'"
+            set rows {}
+            break
         }
     }
+    foreach row [lsort -integer -index 1 $rows] {
+        lassign $row chain position name
+        dict lappend stitched [expr {$chain}] [plain $name]
+    }
+
     set loose_enable 0
+    set loose_clock 0
     foreach inst $scan_flops {
-        set net [[$inst findITerm SE] getNet]
-        if {$net eq "NULL" || ![dict exists $enable_nets $net] || [dict get $enable_nets $net]} { incr loose_enable }
+        if {![on_scan_en $inst]} { incr loose_enable }
+        if {![clocked [[$inst findITerm CLK] getNet]]} {
+            incr loose_clock
+            if {[used_spare $inst]} { lappend chain_faults "[$inst getName] is a used spare with CLK off the clock tree" }
+        }
     }
     set seen [dict create]
-    set chain_faults {}
     set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set bterm [$block findBTerm "scan_in\[$chain\]"]
         set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-        set length 0
+        set traced {}
         set ended 0
-        while {$net ne "NULL" && $length <= $chain_limit + 1} {
+        while {$net ne "NULL" && [llength $traced] <= $chain_limit + 1} {
             lassign [scan_successor $net "scan_out\[$chain\]"] next ended
             if {$next eq ""} break
             if {[dict exists $seen [$next getName]]} {
@@ -354,21 +477,38 @@ if {$stage eq "placed"} {
                 break
             }
             dict set seen [$next getName] $chain
-            incr length
+            lappend traced [plain [$next getName]]
+            if {[string match spare_* [$next getName]] && ![used_spare $next]} {
+                lappend chain_faults "chain $chain holds [$next getName], a spare that is not on the used list"
+            }
             set net [[$next findITerm QN] getNet]
         }
+        set length [llength $traced]
         lappend lengths $length
         if {!$ended} { lappend chain_faults "chain $chain does not reach scan_out\[$chain\] after $length flip-flops" }
         if {$length > $chain_limit} { lappend chain_faults "chain $chain has $length flip-flops" }
+        set listed_chain [expr {[dict exists $stitched $chain] ? [dict get $stitched $chain] : {}}]
+        if {$traced ne $listed_chain} {
+            set position 0
+            while {[lindex $traced $position] eq [lindex $listed_chain $position]} { incr position }
+            lappend chain_faults "chain $chain differs from the stitch list at position $position ($length traced, [llength $listed_chain] listed)"
+        }
     }
-    set unchained [expr {[llength $scan_flops] - [dict size $seen]}]
+    set unchained 0
+    foreach inst $scan_flops {
+        if {[dict exists $seen [$inst getName]]} continue
+        incr unchained
+        if {[used_spare $inst]} { lappend chain_faults "[$inst getName] is a used spare on no chain" }
+    }
     if {$unchained} { lappend chain_faults "$unchained scan flip-flops on no chain" }
     if {$loose_enable} { lappend chain_faults "$loose_enable scan flip-flops with SE off scan_en" }
-    set plain [llength [lmap inst [$block getInsts] { if {[regexp {^DFFH} [[$inst getMaster] getName]]} { set inst } else continue }]]
+    if {$loose_clock} { lappend chain_faults "$loose_clock scan flip-flops with CLK off the clock tree" }
+    set spare_flops [llength [lmap inst $scan_flops { if {[used_spare $inst]} { set inst } else continue }]]
+    set plain_flops [llength [lmap inst [$block getInsts] { if {[regexp {^DFFH} [[$inst getMaster] getName]]} { set inst } else continue }]]
     verdict chains [expr {![llength $chain_faults] && [llength $scan_flops] > 0}] \
-        [format "%d scan flip-flops in %d chains of %d to %d (at most %d), %d other flip-flops%s" \
-            [llength $scan_flops] $chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $chain_limit $plain \
-            [expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 4] {; }]" : ""}]]
+        [format "%d scan flip-flops (%d of them used spares) in %d chains of %d to %d (at most %d) as the stitch list gives, %d other flip-flops%s" \
+            [llength $scan_flops] $spare_flops $chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $chain_limit \
+            $plain_flops [expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 4] {; }]" : ""}]]
 }
 
 # Register file: the wire from every entry flip-flop to each capture flip-flop
@@ -430,34 +570,11 @@ if {$stage eq "global"} {
             $entries $far $rf_wire_limit [um [lindex $worst 0]] [lindex $worst 1] [lindex $worst 2]]
 }
 
-# Spare cells: each group of the floorplan's list in its place and fixed,
-# with the settings' mix, its inputs on its own tie cell and its outputs open,
-# and no point of the rows farther than spare_reach from a group
+# Spare cells: each group of the floorplan's list in its place, with the
+# settings' mix, and no point of the rows farther than spare_reach from a
+# group. An unused spare is fixed, with its inputs on its own tie cell and its
+# outputs open. A used one has every input on a signal and drives a load.
 set spare_reach 15.0
-set spare_faults {}
-set mix [dict create]
-if {[regexp {set spare_group \{([^\}]*)\}} $settings_text -> group_text] && [regexp {set spare_tie (\S+)} $settings_text -> tie_cell]
-        && [regexp {set spare_flavour (\S+)} $settings_text -> flavour]} {
-    foreach {cell count} [concat $group_text [list $tie_cell 1]] { dict set mix ${cell}_ASAP7_75t_$flavour $count }
-} else {
-    lappend spare_faults "no spare_group, spare_tie or spare_flavour in flow/settings.tcl"
-    set tie_cell ""
-}
-set listed [dict create]
-if {![info exists ::env(CHECK_SPARES)] || ![file readable $::env(CHECK_SPARES)]} {
-    lappend spare_faults "no spare list"
-} else {
-    set list_file [open $::env(CHECK_SPARES)]
-    foreach line [lrange [split [string trim [read $list_file]] "\n"] 1 end] {
-        lassign [split $line "\t"] group name master x y orient
-        dict set listed $name [list $group $master [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $orient]
-    }
-    close $list_file
-}
-set members [dict create]
-foreach inst [$block getInsts] {
-    if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} { dict lappend members $group $inst }
-}
 set missing 0
 set moved 0
 dict for {name entry} $listed {
@@ -470,7 +587,7 @@ dict for {name entry} $listed {
     }
     lassign [$inst getLocation] at_x at_y
     if {[[$inst getMaster] getName] ne $master || $at_x != $x || $at_y != $y || [$inst getOrient] ne $orient
-            || [$inst getPlacementStatus] ne "FIRM"} {
+            || ([$inst getPlacementStatus] ne "FIRM" && ![used_spare $inst])} {
         incr moved
         if {[llength $spare_faults] < 5} {
             lappend spare_faults [format "%s is %s %s at (%.3f %.3f) %s" $name [$inst getPlacementStatus] \
@@ -478,9 +595,17 @@ dict for {name entry} $listed {
         }
     }
 }
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} { dict lappend members $group $inst }
+}
 set unlisted 0
 set loose_groups 0
 set centres {}
+foreach fault $used_faults {
+    if {[llength $spare_faults] < 5} { lappend spare_faults $fault }
+}
+set wrong_used [llength $used_faults]
 dict for {group insts} $members {
     set found [dict create]
     set tie ""
@@ -507,14 +632,33 @@ dict for {group insts} $members {
     set loose {}
     foreach inst $insts {
         if {$inst eq $tie} continue
+        set wrong {}
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
-            if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-                if {$low eq "NULL" || $net ne $low} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName] not on its tie cell" }
-            } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-                lappend loose "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            set input [expr {[[$iterm getMTerm] getIoType] eq "INPUT"}]
+            if {![used_spare $inst]} {
+                if {$input && ($low eq "NULL" || $net ne $low)} {
+                    lappend loose "$pin not on its tie cell"
+                } elseif {!$input && [drives $net]} {
+                    lappend loose "$pin drives [$net getName]"
+                }
+            } elseif {$input && $net eq "NULL"} {
+                lappend wrong "$pin is open"
+            } elseif {$input && [tie_net $net]} {
+                lappend wrong "$pin is on the tie net [$net getName]"
+            } elseif {!$input && ![drives $net]} {
+                lappend wrong "$pin drives nothing"
             }
+        }
+        if {[used_spare $inst] && [string match ICG* [[$inst getMaster] getName]]} {
+            if {![on_scan_en $inst]} { lappend wrong "[$inst getName]/SE is off scan_en" }
+            if {![clocked [[$inst findITerm CLK] getNet]]} { lappend wrong "[$inst getName]/CLK is off the clock tree" }
+        }
+        if {[llength $wrong]} {
+            incr wrong_used
+            if {[llength $spare_faults] < 5} { lappend spare_faults "used spare [lindex $wrong 0]" }
         }
     }
     if {$low ne "NULL"} {
@@ -546,13 +690,14 @@ foreach row [$block getRows] {
 }
 set spare_cells [expr {[dict size $listed] - $missing + $unlisted}]
 if {$missing} { lappend spare_faults "$missing listed spare cells missing" }
-if {$moved} { lappend spare_faults "$moved spare cells moved, changed or not fixed" }
+if {$moved} { lappend spare_faults "$moved spare cells moved, changed or unused and not fixed" }
 if {$unlisted} { lappend spare_faults "$unlisted spare cells not on the list" }
-if {$loose_groups} { lappend spare_faults "$loose_groups groups with a pin off its tie cell or an output in use" }
+if {$loose_groups} { lappend spare_faults "$loose_groups groups with an unused pin off its tie cell or an unused output in use" }
+if {$wrong_used} { lappend spare_faults "$wrong_used used spares wrongly listed or wired" }
 if {![dict size $listed]} { lappend spare_faults "no spare cells listed" }
 if {[um $farthest] > $spare_reach} { lappend spare_faults [format "a row point %.1f um from the nearest group" [um $farthest]] }
-verdict spares [expr {![llength $spare_faults]}] [format "%d groups, %d cells (%.1f%% of %d), farthest row point %.1f um from a group (at most %.0f)%s" \
-    [dict size $members] $spare_cells [expr {$cells ? 100.0 * $spare_cells / $cells : 0}] $cells [um $farthest] $spare_reach \
+verdict spares [expr {![llength $spare_faults]}] [format "%d groups, %d cells (%.1f%% of %d), %d used, farthest row point %.1f um from a group (at most %.0f)%s" \
+    [dict size $members] $spare_cells [expr {$cells ? 100.0 * $spare_cells / $cells : 0}] $cells [dict size $used] [um $farthest] $spare_reach \
     [expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 4] {; }]" : ""}]]
 
 close $report

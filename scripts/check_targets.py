@@ -19,6 +19,9 @@ def main():
     parser.add_argument("--report", default="build/flow/checks.txt")
     parser.add_argument("--only", choices=STAGES, help="check one stage's DEF alone")
     parser.add_argument("--spares", help="the floorplan's list of spare cells (default: reports/spares.tsv beside the DEFs)")
+    parser.add_argument("--spares-used", required=True,
+                        help="the spare cells that a metal-only change put to use; the base gives a list with its header alone")
+    parser.add_argument("--stitch", required=True, help="the stitch list of the scan chains (chain, position, instance)")
     args = parser.parse_args()
 
     report = Path(args.report)
@@ -35,7 +38,8 @@ def main():
             failed.append(stage)
             continue
         spares = Path(args.spares) if args.spares else Path(path).parent / "reports/spares.tsv"
-        env.update(CHECK_DEF=str(Path(path).resolve()), CHECK_STAGE=stage, CHECK_SPARES=str(spares.resolve()))
+        env.update(CHECK_DEF=str(Path(path).resolve()), CHECK_STAGE=stage, CHECK_SPARES=str(spares.resolve()),
+                   CHECK_SPARES_USED=str(Path(args.spares_used).resolve()), CHECK_STITCH=str(Path(args.stitch).resolve()))
         try:
             run = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts/check_layout.tcl")], env=env,
                                  capture_output=True, text=True, timeout=1200)

@@ -94,6 +94,19 @@ class Netlist:
             return "cell", name, inversions
         return "loop", net, inversions
 
+    def clock_root(self, net, limit=64):
+        """Walks back from a clock pin's net through buffers, inverters and
+        clock gates. Gives the port or cell where the walk stops."""
+        for _ in range(limit):
+            kind, name, _ = self.back(net)
+            if kind != "cell":
+                return kind, name
+            cell, pins = self.instances[name]
+            if not CLOCK_GATE.match(base(cell)):
+                return kind, name
+            net = pins.get("CLK", "")
+        return "loop", net
+
 
 def kit_outputs(model_dir):
     outputs = {}
@@ -111,14 +124,33 @@ def kit_outputs(model_dir):
     return outputs
 
 
+def read_table(path, header):
+    """Rows of a tab-separated list that must start with the given header."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0] != "\t".join(header):
+        raise ValueError(f"{path} does not start with the header '{' '.join(header)}'")
+    rows = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header) or not fields[1]:
+            raise ValueError(f"{path}: unparsed line '{line}'")
+        rows.append(fields)
+    return rows
+
+
 def read_stitch(path):
     chains = {}
-    for line in Path(path).read_text().splitlines()[1:]:
-        if not line.strip():
-            continue
-        chain, position, name = line.split("\t")
+    for chain, position, name in read_table(path, ("chain", "position", "instance")):
+        if not (chain.isdigit() and position.isdigit()):
+            raise ValueError(f"{path}: unparsed line '{chain} {position} {name}'")
         chains.setdefault(int(chain), []).append((int(position), plain(name)))
     return {chain: [name for _, name in sorted(entries)] for chain, entries in chains.items()}
+
+
+def read_used(path):
+    """The spare cells that a metal-only change put to use, with their roles."""
+    return {plain(name): (group, master, role) for group, name, master, role in
+            read_table(path, ("group", "instance", "master", "role"))}
 
 
 def prepare(args):
@@ -133,14 +165,23 @@ def prepare(args):
     netlist = Netlist(args.netlist, outputs)
     faults = []
     lines = ["# Scan chains and shift simulation of chiusi_ldpc, written by scripts/scan_sim.py",
-             f"netlist {args.netlist}", f"stitch list {args.stitch or 'none, chains taken from the netlist'}"]
+             f"netlist {args.netlist}", f"stitch list {args.stitch}", f"used spares {args.spares_used}"]
 
-    # Spare cells are tied off and belong to no chain
+    # Unused spare cells are tied off and belong to no chain. A used spare
+    # flop or clock gate is held to the rules of the ordinary ones.
     spares = {name for name in netlist.instances if name.startswith(SPARE)}
-    scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_CELL.match(base(cell))} - spares
-    gates = {name for name, (cell, _) in netlist.instances.items() if CLOCK_GATE.match(base(cell))} - spares
-    spare_flops = [name for name in spares if SCAN_CELL.match(base(netlist.instances[name][0]))]
-    spare_gates = [name for name in spares if CLOCK_GATE.match(base(netlist.instances[name][0]))]
+    used = read_used(args.spares_used)
+    for name, (group, master, role) in sorted(used.items()):
+        if name not in spares:
+            faults.append(f"the used spare {name} is no spare cell of the netlist")
+        elif netlist.instances[name][0] != master or not name.startswith(group + "_"):
+            faults.append(f"the used spare {name} is listed as {master} of group {group}, "
+                          f"but it is {netlist.instances[name][0]} of group {name.rsplit('_', 2)[0]}")
+    unused = spares - set(used)
+    scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_CELL.match(base(cell))} - unused
+    gates = {name for name, (cell, _) in netlist.instances.items() if CLOCK_GATE.match(base(cell))} - unused
+    spare_flops = [name for name in unused if SCAN_CELL.match(base(netlist.instances[name][0]))]
+    spare_gates = [name for name in unused if CLOCK_GATE.match(base(netlist.instances[name][0]))]
 
     # Each chain as it stands, traced back from scan_out to scan_in
     traced = {}
@@ -170,28 +211,35 @@ def prepare(args):
     on_chain = [name for flops in traced.values() for name in flops]
     if len(on_chain) != len(set(on_chain)):
         faults.append(f"{len(on_chain) - len(set(on_chain))} flops on two chains")
-    chained_spares = sorted(spares & set(on_chain))
+    chained_spares = sorted(unused & set(on_chain))
     if chained_spares:
-        faults.append(f"{len(chained_spares)} spare flops on a chain, such as {chained_spares[0]}")
+        faults.append(f"{len(chained_spares)} unused spare flops on a chain, such as {chained_spares[0]}")
     off_chain = sorted(scan_flops - set(on_chain))
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops on no chain, such as {', '.join(off_chain[:3])}")
 
-    # The intended chains: the stitch list, or else the traced ones
-    intended = traced
-    if args.stitch:
-        intended = read_stitch(args.stitch)
-        if sorted(intended) != list(range(CHAINS)):
-            faults.append(f"the stitch list has chains {sorted(intended)[:3]}... not 0 to {CHAINS - 1}")
-        for chain, flops in sorted(intended.items()):
-            missing = [name for name in flops if name not in scan_flops]
-            if missing:
-                faults.append(f"chain {chain}: {len(missing)} listed flops are no scan flops of the netlist, such as {missing[0]}")
-            actual = traced.get(chain, [])
-            if actual != flops:
-                position = next((i for i, (a, b) in enumerate(zip(actual, flops)) if a != b), min(len(actual), len(flops)))
-                faults.append(f"chain {chain}: the netlist differs from the stitch list at position {position} "
-                              f"({len(actual)} flops traced, {len(flops)} listed)")
+    # The intended chains are the stitch list's
+    intended = read_stitch(args.stitch)
+    if sorted(intended) != list(range(CHAINS)):
+        faults.append(f"the stitch list has chains {sorted(intended)[:3]}... not 0 to {CHAINS - 1}")
+    for chain, flops in sorted(intended.items()):
+        missing = [name for name in flops if name not in scan_flops]
+        if missing:
+            faults.append(f"chain {chain}: {len(missing)} listed flops are no scan flops of the netlist, such as {missing[0]}")
+        actual = traced.get(chain, [])
+        if actual != flops:
+            position = next((i for i, (a, b) in enumerate(zip(actual, flops)) if a != b), min(len(actual), len(flops)))
+            faults.append(f"chain {chain}: the netlist differs from the stitch list at position {position} "
+                          f"({len(actual)} flops traced, {len(flops)} listed)")
+    listed_at = {name: (chain, position) for chain, flops in intended.items() for position, name in enumerate(flops)}
+    used_on_chains = []
+    for name in sorted(set(used) & scan_flops):
+        if SCAN_CELL.match(base(netlist.instances[name][0])):
+            if name in listed_at:
+                used_on_chains.append(f"used spare flop {name} ({used[name][2]}) on chain {listed_at[name][0]} "
+                                      f"at position {listed_at[name][1]}")
+            else:
+                faults.append(f"the used spare flop {name} is not in the stitch list")
 
     # Expected parity: one inversion for each flop and each inverter on the
     # intended links. A broken link is counted without inverters.
@@ -230,8 +278,20 @@ def prepare(args):
         for label, names in sorted(wrong.items(), key=lambda item: -len(item[1])):
             faults.append(f"{len(names)} {group} take SE from {label}, not from scan_en, such as {names[0]}")
 
+    # Clock pins: every scan flop and clock gate clocked from clk
+    for group, members in (("scan flops", scan_flops), ("clock gates", gates)):
+        wrong = {}
+        for name in sorted(members):
+            kind, source = netlist.clock_root(netlist.instances[name][1].get("CLK", ""))
+            if kind != "port" or source != "clk":
+                label = f"cell {netlist.instances[source][0]}" if kind == "cell" else "no driver" if kind == "open" else f"{kind} {source}"
+                wrong.setdefault(label, []).append(name)
+        for label, names in sorted(wrong.items(), key=lambda item: -len(item[1])):
+            faults.append(f"{len(names)} {group} take CLK from {label}, not from clk, such as {names[0]}")
+
     lengths = [len(flops) for flops in traced.values()]
-    lines.append(f"{len(spare_flops)} spare flops and {len(spare_gates)} spare clock gates left out")
+    lines.append(f"{len(spare_flops)} unused spare flops and {len(spare_gates)} unused spare clock gates left out")
+    lines += used_on_chains
     lines.append(f"{len(scan_flops)} scan flops, {len(gates)} clock gates, {len(on_chain)} flops on {len(traced)} traced chains"
                  + (f" of {min(lengths)} to {max(lengths)}" if lengths else ""))
     lines.append("chain\tlength\tparity\tfirst\tlast")
@@ -311,6 +371,7 @@ def main():
                              "judge: read the simulation log, write the report and exit 1 on any fault")
     parser.add_argument("--netlist", help="netlist with the chains stitched")
     parser.add_argument("--stitch", help="stitch list (chain, position, instance)")
+    parser.add_argument("--spares-used", help="spare cells in use (group, instance, master, role); the base gives the header alone")
     parser.add_argument("--work", default="build/owncheck/scan")
     parser.add_argument("--report", default="build/owncheck/scan_sim.rpt")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
@@ -320,10 +381,15 @@ def main():
         if not args.netlist or not Path(args.netlist).is_file():
             print(f"FAIL scan_sim: no netlist at {args.netlist}")
             return 1
-        if args.stitch and not Path(args.stitch).is_file():
-            print(f"FAIL scan_sim: no stitch list at {args.stitch}")
+        for name, path in (("stitch list", args.stitch), ("list of used spares", args.spares_used)):
+            if not path or not Path(path).is_file():
+                print(f"FAIL scan_sim: no {name} at {path}")
+                return 1
+        try:
+            return prepare(args)
+        except ValueError as error:
+            print(f"FAIL scan_sim: {error}")
             return 1
-        return prepare(args)
     return judge(args)
 
 

@@ -2,14 +2,21 @@
 """Each layout check must pass on the built DEFs and fail on a copy spoilt for it."""
 
 import argparse
+import bisect
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-WORK = ROOT / "build/tests/checks"
 STAGE_FILES = {"floorplan": "1_floorplan.def", "global": "2_2_global.def", "placed": "2_3_place.def"}
+
+# The first metal-only change's frame flag: a spare flop that joins a chain
+# between two flops of the output queue
+SPARE_FLOP = "spare_50_sdfh_0"
+CHAIN_BEFORE = r"u_output.beat\[0\]$_DFFE_PP_"
+CHAIN_AFTER = r"u_output.beat\[1\]$_DFFE_PP_"
+SPARE_GATES = ("spare_50_nor2_0", "spare_50_nand2_0")
 
 
 def die_rectangle(text):
@@ -76,6 +83,103 @@ def spare_unfixed(text):
     return re.sub(r"^(\s*- spare_\d+_\w+ \w+ \+ )FIXED", r"\1PLACED", text, count=1, flags=re.M)
 
 
+# Spare cells in use, on the latest layout. Each case gives the DEF, the used
+# list and the stitch list, and whether the placed checks must pass.
+def split_nets(text):
+    head, rest = text.split("\nNETS ", 1)
+    nets, tail = rest.split("\nEND NETS", 1)
+    return head, "\nNETS " + nets, "\nEND NETS" + tail
+
+
+def net_of(nets, starts, inst, pin):
+    at = nets.find(f"( {inst} {pin} )")
+    if at < 0:
+        raise LookupError(f"no pin {inst}/{pin} on a net")
+    return starts[bisect.bisect_right([start for start, _ in starts], at) - 1][1]
+
+
+def move_pin(nets, inst, pin, net):
+    """Takes the pin off its net and puts it on another."""
+    nets, count = re.subn(r" \( " + re.escape(f"{inst} {pin}") + r" \)", "", nets, count=1)
+    header = re.compile(r"^(\s*- " + re.escape(net) + r")(?= )", re.M)
+    nets, added = header.subn(lambda m: f"{m.group(1)} ( {inst} {pin} )", nets, count=1)
+    if count != 1 or added != 1:
+        raise LookupError(f"cannot move {inst}/{pin} onto {net}")
+    return nets
+
+
+def net_starts(nets):
+    return [(match.start(), match.group(1)) for match in re.finditer(r"^\s*- (\S+)", nets, re.M)]
+
+
+def add_used(used, spares, name, role):
+    group, master = spares[name]
+    return used.rstrip("\n") + f"\n{group}\t{name}\t{master}\t{role}\n"
+
+
+def spare_tied_but_used(text, spares, used, stitch):
+    # The list names a gate that the DEF still holds on its tie cell
+    return text, add_used(used, spares, SPARE_GATES[0], "frame flag gate"), stitch, False
+
+
+def spare_wired_but_unused(text, spares, used, stitch):
+    # An unused gate takes an input from the output queue's logic
+    head, nets, tail = split_nets(text)
+    signal = net_of(nets, net_starts(nets), CHAIN_BEFORE, "D")
+    return head + move_pin(nets, SPARE_GATES[1], "A", signal) + tail, used, stitch, False
+
+
+def chained(text, spares, used, stitch):
+    """The spare flop wired into the chain as the change wires it, and the
+    stitch list and used list that go with it."""
+    head, nets, tail = split_nets(text)
+    starts = net_starts(nets)
+    link = net_of(nets, starts, CHAIN_AFTER, "SI")
+    pins = {pin: net_of(nets, starts, CHAIN_BEFORE, pin) for pin in ("CLK", "SE", "D")}
+    pins["SI"] = link
+    for pin, net in pins.items():
+        nets = move_pin(nets, SPARE_FLOP, pin, net)
+    nets = re.sub(r" \( " + re.escape(f"{CHAIN_AFTER} SI") + r" \)", "", nets, count=1)
+    nets = re.sub(r"^NETS (\d+) ;", lambda m: f"NETS {int(m.group(1)) + 1} ;", nets, count=1, flags=re.M)
+    nets += f"\n    - {SPARE_FLOP}_link ( {SPARE_FLOP} QN ) ( {CHAIN_AFTER} SI ) + USE SIGNAL ;"
+
+    rows = [line.split("\t") for line in stitch.splitlines()[1:]]
+    where = next(((chain, int(position)) for chain, position, name in rows if name == CHAIN_BEFORE), None)
+    if where is None or [where[0], str(where[1] + 1), CHAIN_AFTER] not in rows:
+        raise LookupError(f"{CHAIN_BEFORE} and {CHAIN_AFTER} are not neighbours on a chain")
+    chain, position = where
+    lines = [stitch.splitlines()[0]]
+    for row_chain, row_position, name in rows:
+        shift = row_chain == chain and int(row_position) > position
+        lines.append(f"{row_chain}\t{int(row_position) + shift}\t{name}")
+        if row_chain == chain and int(row_position) == position:
+            lines.append(f"{chain}\t{position + 1}\t{SPARE_FLOP}")
+    return head + nets + tail, add_used(used, spares, SPARE_FLOP, "frame flag flop"), "\n".join(lines) + "\n", chain
+
+
+def spare_chained_and_used(text, spares, used, stitch):
+    bad, used, stitch, _ = chained(text, spares, used, stitch)
+    return bad, used, stitch, True
+
+
+def spare_chained_but_unused(text, spares, used, stitch):
+    bad, _, stitch, _ = chained(text, spares, used, stitch)
+    return bad, used, stitch, False
+
+
+def spare_chained_but_unstitched(text, spares, used, stitch):
+    bad, used, _, _ = chained(text, spares, used, stitch)
+    return bad, used, stitch, False
+
+
+SPARE_CASES = [
+    ("spares", spare_tied_but_used),
+    ("spares", spare_wired_but_unused),
+    ("chains spares", spare_chained_and_used),
+    ("spares", spare_chained_but_unused),
+    ("chains", spare_chained_but_unstitched),
+]
+
 CASES = [
     ("floorplan", "outline", die_rectangle),
     ("floorplan", "utilization", die_larger),
@@ -91,9 +195,9 @@ CASES = [
 ]
 
 
-def run(stage, path, report, flow):
+def run(stage, path, report, flow, used, stitch):
     command = [sys.executable, str(ROOT / "scripts/check_targets.py"), "--only", stage, f"--{stage}", str(path), "--report", str(report),
-               "--spares", str(flow / "reports/spares.tsv")]
+               "--spares", str(flow / "reports/spares.tsv"), "--spares-used", str(used), "--stitch", str(stitch)]
     subprocess.run(command, capture_output=True, text=True, timeout=1500)
     return report.read_text().splitlines() if report.is_file() else []
 
@@ -101,16 +205,21 @@ def run(stage, path, report, flow):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flow", default=str(ROOT / "build/flow"), help="the flow's results folder")
-    flow = Path(parser.parse_args().flow).resolve()
+    parser.add_argument("--spares-used", required=True, help="the flow's used spare cells, the header alone on the base")
+    parser.add_argument("--stitch", required=True, help="the flow's stitch list")
+    parser.add_argument("--work", default=str(ROOT / "build/tests/checks"))
+    args = parser.parse_args()
+    flow = Path(args.flow).resolve()
+    work = Path(args.work).resolve()
     defs = {stage: flow / name for stage, name in STAGE_FILES.items()}
-    WORK.mkdir(parents=True, exist_ok=True)
+    work.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
     for stage, path in defs.items():
         if not path.is_file():
             print(f"FAIL {stage}: no DEF at {path}; build it with make place")
             failed += 1
             continue
-        lines = run(stage, path, WORK / f"{stage}_good.txt", flow)
+        lines = run(stage, path, work / f"{stage}_good.txt", flow, args.spares_used, args.stitch)
         if lines and not any(line.startswith("FAIL") for line in lines):
             print(f"PASS {stage}: the built DEF passes {len(lines)} checks")
             passed += 1
@@ -129,9 +238,9 @@ def main():
             print(f"FAIL {check}: the spoiling changed nothing")
             failed += 1
             continue
-        path = WORK / f"{check}_{spoil.__name__}.def"
+        path = work / f"{check}_{spoil.__name__}.def"
         path.write_text(bad)
-        lines = run(stage, path, WORK / f"{check}_{spoil.__name__}.txt", flow)
+        lines = run(stage, path, work / f"{check}_{spoil.__name__}.txt", flow, args.spares_used, args.stitch)
         caught = [line for line in lines if line.startswith(f"FAIL {stage} {check}:")]
         if caught:
             print(f"PASS {check}: caught, {caught[0]}")
@@ -139,6 +248,41 @@ def main():
         else:
             print(f"FAIL {check}: not caught on {path}")
             failed += 1
+
+    # Used spares on a copy of the latest layout, the final DEF once it exists
+    source = next((path for path in (flow / "final.def", defs["placed"]) if path.is_file()), None)
+    spare_list = flow / "reports/spares.tsv"
+    if source is None or not spare_list.is_file():
+        print(f"FAIL spares: no final or placed DEF and spare list in {flow}")
+        return 1
+    print(f"     used spares on copies of {source}")
+    text = source.read_text()
+    stitch = Path(args.stitch).read_text()
+    used = Path(args.spares_used).read_text()
+    spares = {row[1]: (row[0], row[2]) for row in (line.split("\t") for line in spare_list.read_text().splitlines()[1:])}
+    for checks, spoil in SPARE_CASES:
+        name = spoil.__name__
+        try:
+            bad, bad_used, bad_stitch, good = spoil(text, spares, used, stitch)
+        except (LookupError, KeyError) as error:
+            print(f"FAIL {name}: cannot build the copy ({error})")
+            failed += 1
+            continue
+        for suffix, content in ((".def", bad), ("_used.tsv", bad_used), ("_stitch.tsv", bad_stitch)):
+            (work / f"{name}{suffix}").write_text(content)
+        lines = run("placed", work / f"{name}.def", work / f"{name}.txt", flow, work / f"{name}_used.tsv",
+                    work / f"{name}_stitch.tsv")
+        verdicts = {check: next((line for line in lines if line.split(":")[0] in (f"PASS placed {check}", f"FAIL placed {check}")), "")
+                    for check in checks.split()}
+        if good:
+            ok = len(lines) > 0 and not any(line.startswith("FAIL") for line in lines)
+            shown = [line for line in lines if line.startswith("FAIL")] or list(verdicts.values())
+        else:
+            ok = all(line.startswith("FAIL") for line in verdicts.values())
+            shown = list(verdicts.values())
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {'passes' if good else 'caught'}, {'; '.join(shown) or 'no verdict'}")
+        passed += ok
+        failed += not ok
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -11,6 +11,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 WORK = ROOT / "build/owncheck/test"
 
+# The first metal-only change's frame flag flop and the flop that it follows
+SPARE_FLOP = "spare_50_sdfh_0"
+CHAIN_BEFORE = "u_output.beat[0]$_DFFE_PP_"
+
 results = []
 
 
@@ -40,10 +44,10 @@ def stitch_chains(path):
 
 
 def instance_pattern(name):
-    return re.compile(r"(^\s*\w+\s+\\" + re.escape(name) + r"\s*\((?:[^;]*?))\.SI\(([^()]*?)\)", re.M | re.S)
+    return re.compile(r"(^\s*\w+\s+\\?" + re.escape(name) + r"\s*\((?:[^;]*?))\.SI\(([^()]*?)\)", re.M | re.S)
 
 
-def scan_case(args, name, spoil):
+def scan_case(args, name, spoil, used=None):
     text = Path(args.netlist).read_text()
     chains = stitch_chains(args.stitch)
     bad_text, expected_chains = spoil(text, chains)
@@ -54,7 +58,8 @@ def scan_case(args, name, spoil):
     path.write_text(bad_text)
     work = WORK / f"scan_{name}"
     report = WORK / f"scan_{name}.rpt"
-    status, _ = make(args.makefile, "scan-sim", SCAN_NETLIST=path, SCAN_STITCH=args.stitch, SCAN_WORK=work, SCAN_REPORT=report)
+    status, _ = make(args.makefile, "scan-sim", SCAN_NETLIST=path, SCAN_STITCH=args.stitch,
+                     SPARES_USED=used or args.spares_used, SCAN_WORK=work, SCAN_REPORT=report)
     lines = read(report).splitlines()
     structural = [line for line in lines if line.startswith("FAULT chain ")]
     wrong = {int(match.group(1)) for line in lines
@@ -94,9 +99,83 @@ def spare_chained(text, chains):
         return text, set()
     link = later.group(2)
     pins = re.sub(r"\.SI\([^()]*\)", f".SI({link})", found.group(3))
-    text = text.replace(found.group(0), f"{found.group(1)}{pins},\n    .QN(spare_link));", 1)
-    text = instance_pattern(chains[5][11]).sub(lambda m: m.group(1) + ".SI(spare_link)", text, count=1)
+    text = text.replace(found.group(0), f"{found.group(1)}{pins},\n    .QN({found.group(2)}_link));", 1)
+    text = instance_pattern(chains[5][11]).sub(lambda m: m.group(1) + f".SI({found.group(2)}_link)", text, count=1)
     return text, {5}
+
+
+def pin_net(text, name, pin):
+    statement = re.search(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s*\((.*?)\);", text, re.M | re.S)
+    found = statement and re.search(r"\." + pin + r"\(([^()]*?)\)", statement.group(1))
+    if not found:
+        raise LookupError(f"no pin {name}/{pin} in the netlist")
+    return found.group(1).strip()
+
+
+def frame_flag_plan(args):
+    """A spare flop to wire in after the first beat flop, the stitch list and
+    the used list with it added. On a layout that already uses that spare,
+    the first unused spare flop takes its place."""
+    text = Path(args.netlist).read_text()
+    used_text = Path(args.spares_used).read_text()
+    used = {line.split("\t")[1] for line in used_text.splitlines()[1:]}
+    spares = [(match.group(1), match.group(2)) for match in
+              re.finditer(r"^\s*(SDFHx1_ASAP7_75t_\w+) (spare_\d+_sdfh_\d+) \(", text, re.M) if match.group(2) not in used]
+    flop = next((spare for spare in spares if spare[1] == SPARE_FLOP), spares[0] if spares else None)
+    chains = stitch_chains(args.stitch)
+    where = next(((chain, position) for chain, flops in chains.items() for position, name in flops.items()
+                  if name == CHAIN_BEFORE), None)
+    if flop is None or where is None or where[1] + 1 not in chains[where[0]]:
+        raise LookupError(f"no unused spare flop, or no flop after {CHAIN_BEFORE} on a chain")
+    chain, position = where
+    rows = [line.split("\t") for line in Path(args.stitch).read_text().splitlines()]
+    lines = ["\t".join(rows[0])]
+    for row_chain, row_position, name in rows[1:]:
+        later = int(row_chain) == chain and int(row_position) > position
+        lines.append(f"{row_chain}\t{int(row_position) + later}\t{name}")
+        if int(row_chain) == chain and int(row_position) == position:
+            lines.append(f"{chain}\t{position + 1}\t{flop[1]}")
+    stitch, used_list = WORK / "frame_flag_stitch.tsv", WORK / "frame_flag_used.tsv"
+    stitch.write_text("\n".join(lines) + "\n")
+    group = flop[1].rsplit("_", 2)[0]
+    used_list.write_text(used_text.rstrip("\n") + f"\n{group}\t{flop[1]}\t{flop[0]}\tframe flag flop\n")
+    return {"flop": flop[1], "chain": chain, "after": chains[chain][position + 1], "stitch": stitch, "used": used_list}
+
+
+def frame_flag(plan):
+    # The spare flop joins the chain after the first beat flop, with SE and
+    # CLK from it and D on its D net, as the change wires it
+    def spoil(text, chains):
+        found = re.search(r"^(\s*SDFHx1_ASAP7_75t_\w+ " + plan["flop"] + r" \()(.*?)\);", text, re.M | re.S)
+        pins = {pin: pin_net(text, CHAIN_BEFORE, pin) for pin in ("CLK", "SE", "D")}
+        pins["SI"] = pin_net(text, plan["after"], "SI")
+        connections = ",\n    ".join(f".{pin}({net})" for pin, net in pins.items())
+        link = plan["flop"] + "_link"
+        text = text.replace(found.group(0), f"{found.group(1)}{connections},\n    .QN({link}));", 1)
+        text = instance_pattern(plan["after"]).sub(lambda m: m.group(1) + f".SI({link})", text, count=1)
+        return text, {plan["chain"]}
+    return spoil
+
+
+def frame_flag_passes(args, plan):
+    # The wired flop with both lists must pass, its chain one flop longer
+    # and inverted once more
+    bad_text, _ = frame_flag(plan)(Path(args.netlist).read_text(), None)
+    path = WORK / "scan_used.v"
+    path.write_text(bad_text)
+    report = WORK / "scan_used.rpt"
+    status, _ = make(args.makefile, "scan-sim", SCAN_NETLIST=path, SCAN_STITCH=plan["stitch"], SPARES_USED=plan["used"],
+                     SCAN_WORK=WORK / "scan_used", SCAN_REPORT=report)
+    lines = read(report).splitlines()
+    chain = str(plan["chain"])
+    base = {line.split("\t")[0]: line.split("\t")[1:3] for line in read(WORK / "scan_base.rpt").splitlines() if re.match(r"\d+\t", line)}
+    table = {line.split("\t")[0]: line.split("\t")[1:3] for line in lines if re.match(r"\d+\t", line)}
+    named = [line for line in lines if line.startswith(f"used spare flop {plan['flop']} ")]
+    expected = [str(int(base[chain][0]) + 1), str(1 - int(base[chain][1]))] if chain in base else None
+    ok = status == 0 and bool(named) and expected is not None and table.get(chain) == expected
+    verdict("scan_sim used spare", ok, f"exit {status}, chain {chain} of {table.get(chain, ['?'])[0]} flops with parity "
+            f"{table.get(chain, ['?', '?'])[1]} (expected {expected}), {named[0] if named else 'the spare is not named'}; "
+            f"{lines[-1] if lines else 'no report'}")
 
 
 # Register-file wires: the limit just above and just below the measured
@@ -144,32 +223,48 @@ def xcheck_case():
 
 
 def main():
+    global WORK
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--makefile", default="tools/owncheck.mk")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stitch", required=True)
+    parser.add_argument("--spares-used", required=True, help="the layout's used spare cells, the header alone on the base")
     parser.add_argument("--def", dest="definition", required=True)
+    parser.add_argument("--work", default=str(WORK))
     args = parser.parse_args()
+    WORK = Path(args.work).resolve()
     if WORK.exists():
         shutil.rmtree(WORK)
     WORK.mkdir(parents=True)
 
-    for path in (args.netlist, args.stitch, args.definition):
+    for path in (args.netlist, args.stitch, args.spares_used, args.definition):
         if not Path(path).is_file():
             verdict("inputs", False, f"no {path}")
             return 1
 
     # The base must pass for a failure on a spoilt copy to mean anything
     status, _ = make(args.makefile, "scan-sim", SCAN_NETLIST=args.netlist, SCAN_STITCH=args.stitch,
-                     SCAN_WORK=WORK / "scan_base", SCAN_REPORT=WORK / "scan_base.rpt")
+                     SPARES_USED=args.spares_used, SCAN_WORK=WORK / "scan_base", SCAN_REPORT=WORK / "scan_base.rpt")
     lines = read(WORK / "scan_base.rpt").splitlines()
     args.base_passed = status == 0
     verdict("scan_sim base", args.base_passed, lines[-1] if lines else "no report")
     scan_case(args, "crossed", crossed)
     scan_case(args, "cut", cut)
     scan_case(args, "spare", spare_chained)
-    faults = [line for line in read(WORK / "scan_spare.rpt").splitlines() if "spare flops on a chain" in line]
+    faults = [line for line in read(WORK / "scan_spare.rpt").splitlines() if "unused spare flops on a chain" in line]
     verdict("scan_sim spare named", bool(faults), faults[0] if faults else "no fault names the spare flop")
+
+    # A used spare flop passes with both lists, and fails when the stitch list leaves it out
+    try:
+        plan = frame_flag_plan(args)
+    except LookupError as error:
+        verdict("scan_sim used spare", False, str(error))
+    else:
+        frame_flag_passes(args, plan)
+        scan_case(args, "unstitched", frame_flag(plan), used=plan["used"])
+        faults = [line for line in read(WORK / "scan_unstitched.rpt").splitlines()
+                  if f"{plan['flop']} is not in the stitch list" in line]
+        verdict("scan_sim unstitched named", bool(faults), faults[0] if faults else "no fault names the used spare flop")
 
     status, summary, _ = rf_run(args, "base", 60, args.definition)
     found = re.search(r"longest (\d+\.\d+) um from (\S+) to (\S+);", summary)
