@@ -96,7 +96,8 @@ rising edge of ``clk``.
    * - ``out_unconverged``
      - out
      - 1
-     - the beat's position retired without passing its syndrome
+     - the beat's position retired without passing its syndrome, and on the
+       last beat any position of the frame did (section Output frames)
    * - ``out_tag``
      - out
      - 8
@@ -146,10 +147,31 @@ so beat 8p + j carries block j of position p as on the input. Bit i of
 ``out_data`` is the hard decision of bit i of the block, 1 when its posterior
 is negative.
 
-``out_first`` is high on beat 0 and ``out_last`` on beat 319.
-``out_unconverged`` is high on all eight beats of a position that retired
-without passing its syndrome (the specification, section Sweeps), and low on
-the others. ``out_tag`` carries the frame's tag on every beat.
+``out_first`` is high on beat 0 and ``out_last`` on beat 319, and
+``out_tag`` carries the frame's tag on every beat. On beats 0 to 318,
+``out_unconverged`` is high on the beats of a position that retired without
+passing its syndrome (the specification, section Sweeps), and low on the
+others. The last beat stands for the whole frame. It is high when any of the
+frame's 40 positions retired unconverged, position 39 included, so the RS
+decoder can take a frame's status from that beat alone. The first seven beats
+of position 39 still show that position alone.
+
+For example, if position 5 is the only one of a frame that retired
+unconverged, ``out_unconverged`` is high on beats 40 to 47 and on beat 319,
+and low on every other beat. If position 39 is the only one, it is high on
+beats 312 to 319, and the next frame's last beat is low unless that frame has
+an unconverged position of its own.
+
+The last beat's rule depends on the release. It is the only difference at the
+ports between releases 1.1 and 1.2, and every other beat is the same in all
+of them.
+
+=========  ==========================================================
+release    ``out_unconverged`` on the last beat is high when
+=========  ==========================================================
+1.0, 1.1   position 39 retired unconverged
+1.2        any of the frame's 40 positions retired unconverged
+=========  ==========================================================
 
 What is sent depends only on the frame's LLRs and the configuration in force
 for it. The timing of ``in_valid`` and ``out_ready``, and the frames before
@@ -296,12 +318,14 @@ the whole block.
 
 No port accepts a transfer while the block is in reset. A reset discards every
 frame in the block, in the store, in the decoder and in the output queue, and
-it loads the next-frame configuration with its reset values. An output beat
-that was valid but not transferred is withdrawn, which is the only case in
-which ``out_valid`` falls without a transfer. A beat offered in the first cycle
-after ``rst_n`` rises is not lost, because it waits for ``in_ready`` like any
-other beat. After a reset no frame is open, so the first frame must start with
-``in_first``, and data beats before it are dropped.
+it loads the next-frame configuration with its reset values. The status of a
+frame that a reset cut short is discarded too, so it never reaches the last
+beat of a later frame. An output beat that was valid but not transferred is
+withdrawn, which is the only case in which ``out_valid`` falls without a
+transfer. A beat offered in the first cycle after ``rst_n`` rises is not
+lost, because it waits for ``in_ready`` like any other beat. After a reset no
+frame is open, so the first frame must start with ``in_first``, and data beats
+before it are dropped.
 
 Where requests meet
 -------------------

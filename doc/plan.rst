@@ -111,8 +111,9 @@ decisions as they stand after the sweep's last write-back.
   extra passes has reached the cap. Otherwise it stalls, and its count goes up
   by one.
 * A retiring anchor leaves with its 128 hard decisions and an unconverged flag,
-  which is set when it did not pass. A moves on to A + 1 and the new anchor's
-  count starts at zero.
+  which is set when it did not pass (section Frame status gives how the flags
+  reach the output). A moves on to A + 1 and the new anchor's count starts at
+  zero.
 * When position 39 retires, the frame ends.
 
 The cap (0 to 3, default 3) and early exit (default on) come from the
@@ -152,6 +153,37 @@ positions in the queue plus the places reserved for undecided sweeps are fewer
 than two, and it reserves a place when it starts. Its decision frees the place,
 and fills it with the position if the anchor retires. Otherwise the decoder
 waits at the layer boundary, and the wait is not a pass.
+
+Frame status
+~~~~~~~~~~~~
+
+Every output beat carries its position's unconverged flag, except the last
+beat of a frame (``out_last``), which is high when any of the frame's 40
+positions retired unconverged. The RS decoder then learns a frame's status
+from its last beat without counting flags. The first seven beats of position
+39 still show that position alone.
+
+The output queue keeps a frame flag for this. It is set when a beat whose
+position is flagged leaves the queue, and cleared when the frame's last beat
+leaves it and by reset. The last beat is sent with its own flag or the frame
+flag. A flagged last beat both sets and clears the flag, and the clear wins,
+so that a frame whose only unconverged position is 39 does not pass its
+status on to the next frame. The flag's next value is
+``!rst & !(issue & last) & (flag | (issue & unconverged))``. The flag is
+taken where beats leave the queue, ahead of the output and skid registers, so
+both registers hold the same value and back-pressure changes nothing. Every
+frame, short, restarted and long ones included, leaves exactly 320 beats with
+one last beat, so the flag clears once a frame.
+
+For example, a frame whose only unconverged position is 0 has
+``out_unconverged`` high on beats 0 to 7 and 319. A frame whose only
+unconverged position is 39 has it high on beats 312 to 319, and a clean frame
+after it has it high on no beat.
+
+This is the rule of release 1.2, which was made as a metal-only change on
+release 1.1's layout (section Metal-only changes). In releases 1.0 and 1.1
+the last beat carries the flag of position 39 alone, and that is the only
+difference between 1.1 and 1.2.
 
 Pipeline
 --------
