@@ -44,10 +44,14 @@ $(ECO1_SYNTH)/chiusi_ldpc.v: $(ECO1_SYNTH)/inputs.sha
 	rm -rf $(ECO1_SYNTH)/stages $(ECO1_SYNTH)/hints
 	$(call run_synthesis,$(ECO1_SYNTH),$(ECO1_RTL))
 
-# The changed netlist against the patched RTL, scan held off as for the base
+# The changed netlist against the patched RTL, scan held off as for the base.
+# eqcheck pairs registers through the synthesis hints, so the spare flop that
+# became a register takes that register's synthesized name in its copy.
 .PHONY: eq-eco1
 eq-eco1: $(EQ)/eco1/pass
 
+ECO1_NAMES = --registers $(ECO1)/flow/reports/registers.tsv $(ECO1_SYNTH)/registers.tsv
 $(EQ)/eco1/pass: $(ECO1)/flow/final.v $(ECO1_SYNTH)/chiusi_ldpc.v
-	$(call eq_job,eco1,$<,echo "constants: {scan_en: 0}";,--remove-port scan_out,scripts/drop_port.py scan_out,$(ECO1_SYNTH),$(ECO1_RTL))
+	$(call eq_job,eco1,$<,echo "constants: {scan_en: 0}";,--remove-port scan_out,\
+		scripts/drop_port.py $(ECO1_NAMES) scan_out,$(ECO1_SYNTH),$(ECO1_RTL))
 	touch $@
