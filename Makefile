@@ -135,7 +135,8 @@ eco1: $(ECO1_FLOW)/final.gds $(ECO1_FLOW)/reports/eco_diff.txt
 $(ECO1_FLOW)/eco1.sha: $(ECO1)/base.sha $(FLOW)/final.odb $(FLOW_COMMON) flow/eco1.tcl flow/eco1_edits.tcl FORCE
 	$(stamp)
 
-$(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.v $(ECO1_FLOW)/reports/nets_touched.txt &: \
+$(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.v $(ECO1_FLOW)/reports/nets_touched.txt \
+		$(ECO1_FLOW)/reports/registers.tsv &: \
 		$(ECO1_FLOW)/eco1.sha
 	mkdir -p $(ECO1_FLOW)/logs
 	env $(LAYOUT_ENV) FLOW_RESULTS=$(ECO1_FLOW) FLOW_THREADS=$(ECO1_THREADS) ECO_BASE=$(FLOW) \

@@ -37,12 +37,19 @@ write_db $results/final.odb
 write_def $results/final.def
 write_verilog -remove_cells [concat $physical_cells $fill_cells] $results/final.v
 
-# Used spares, touched nets and the new stitch list, for the checks
+# Used spares, the registers they become, touched nets and the new stitch
+# list, for the checks
 set out [open $results/reports/spares_used.tsv w]
 puts $out "group\tinstance\tmaster\trole"
 dict for {name role} $eco_spares {
     regexp {^(spare_[0-9]+)_} $name -> group
     puts $out "$group\t$name\t[[[$block findInst $name] getMaster] getName]\t$role"
+}
+close $out
+set out [open $results/reports/registers.tsv w]
+puts $out "instance\tregister"
+dict for {name register} $eco_registers {
+    puts $out "$name\t$register"
 }
 close $out
 set out [open $results/reports/nets_touched.txt w]

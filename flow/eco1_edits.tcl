@@ -52,6 +52,11 @@ set eco_pins {
     _41025_         B2  u_output.beat_unconverged
 }
 
+# The RTL register that each used spare flop becomes
+set eco_registers {
+    spare_50_sdfh_0 u_output.frame_unconverged
+}
+
 # The chain that the flop joins, and its place there
 set eco_chain {28 125 spare_50_sdfh_0}
 
