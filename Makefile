@@ -263,7 +263,7 @@ SIGNOFF_ECO1_OUT ?= $(BUILD)/signoff/eco1
 SIGNOFF_JOBS ?= 8
 PROJECT_CHECKS := check test xcheck
 
-signoff: gds views eco1 eco1-views
+signoff: gds views eco1 eco1-views $(ECO1)/src/patch.sha $(ECO1)/synth/chiusi_ldpc.v
 	status=0; \
 	signoff run signoff/chiusi_ldpc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/signoff.log; \
