@@ -9,7 +9,12 @@ that has a fix. Rows S1 to S3 are cases that a second reading of the plan
 found, and which the specification now settles. Rows G1 to G4 come from a
 reading of the changed sections (Memories, Power grid, Scan, Resets, and
 Clocks, modes and gating) when the SRAM clocks were gated after RTL freeze,
-given only the requirements and those sections.
+given only the requirements and those sections. Rows E1 to E5 come from one
+reading of the plan's section on the first metal-only change, with the
+requirements, the plan and the project as released in 1.1. That reading
+worked the frame flag through the queue, skid and output registers,
+back-pressure, framing errors, reset and scan shift, and found the logic
+sound there.
 
 The last column names the bench runs, by their leading plusargs, and the RTL
 assertions that cover a row, and the runs records in ``runs/`` where a
@@ -250,4 +255,80 @@ them pass on commit 6c8a175.
        are undefined after shift in any case.
      - Unit run of the stores (``tests/unit/run_mem.sh``), which still sees
        the assertion fire once in each wrapper on a collision.
-
+   * - E1
+     - The used spare flip-flop joins a chain of 320, and the scan
+       simulation and layout check then fail on the changed layout: the
+       simulation counts a spare on a chain and a chain that differs from
+       the stitch list, the spares check fails a group with a pin off its tie
+       cell, and the count of flip-flops on no chain goes to -1.
+     - serious
+     - The change's stage writes the spares it used and the new stitch list.
+       The layout check, final-target check and scan simulation read both,
+       hold a used spare to an ordinary cell's rules (a used flip-flop on its
+       chain, ``SE`` on ``scan_en``, ``CLK`` from the tree) and keep the
+       unused ones tied. The base passes a list with the header alone.
+     - ``make signoff`` on the change (run 40): scan simulation of all 32
+       chains with chain 28 at 321, layout and final-target checks.
+       ``make test``: a used spare left tied and an unused spare wired in,
+       both caught.
+   * - E2
+     - 1.1's final DEF and netlist were not recorded, and the frozen check's
+       start is the fresh rebuild, so a rebuild that drifts (another tool
+       version or thread count) passes it and the new masks no longer fit
+       1.1's layout.
+     - serious
+     - ``tools/eco1.mk`` records the SHA-256 of run 34's final DEF and
+       netlist with the tool versions and thread count, and make stops the
+       change when the rebuilt base differs.
+     - ``make base-check`` in ``make signoff`` (run 40) prints the digest
+       comparison; with one digit of the recorded digest changed it stopped
+       the change (record 14).
+   * - E3
+     - The spare clock gate joins a leaf clock net up to 61 um away, and
+       rerouting on a routed database moves neighbouring wires and clock
+       trunks whatever their ``FIXED`` or ``dont_touch`` marks, so masks from
+       V1 to M7 change and untouched registers' clock arrivals move, with
+       8.9 ps left on port skew and +9.5 ps on hold at FF.
+     - serious
+     - Untouched nets are held if the first run moves them. The change's
+       goals bound ``nets_rerouted`` to the touched nets, and the run record
+       counts the changed shapes on each layer. Change 1 needs no clock
+       gate of its own: the flag flop shares the beat counter's gate, whose
+       enable is its own, and the first run rerouted the 13 touched nets
+       alone.
+     - Runs 37 and 38 (record 14): 13 nets rerouted of 13 touched, shapes
+       changed on V1 to V4 and M2 to M5 only, port skew 38.15 ps against
+       38.16 ps, hold at FF +9.5 ps as before; sign-off's frozen check,
+       goals, clocks and slack in runs 39 and 40.
+   * - E4
+     - Frame A has only position 39 unconverged and frame B is clean. Beat
+       319 of A both sets and clears the frame flag, and a spare mapping in
+       which the set wins carries the flag into B, whose last beat then shows
+       unconverged.
+     - serious
+     - The clear wins: the flag's next value is
+       ``!rst & !(issue & last) & (flag | (issue & unconverged))``.
+     - Bench run ``+case=status`` (a 39-only frame followed by a clean one,
+       with the last beat held in the skid register on every other frame) on
+       the patched RTL and on the changed netlist in sign-off's gate-level
+       simulation (runs 39 and 40); the unit bench's mutant in which the set
+       wins is caught.
+   * - E5
+     - Minor. The spares and tie nets carry ``dont_touch``, which blocks
+       reconnecting them. The new flip-flop behind a gate clocks late by the
+       gate's delay, so its hold at FF needs a look, and at a chain end it
+       would become a port register. The change needs its own rows in
+       ``runs/signoff.csv`` and a design file with the patched RTL and bench.
+       Documents in the patch would leave 1.1's rule in ``doc/`` while 1.2
+       ships. The change's views must come from its own layout, and the odd
+       chain inverts and changes the integration notes' chain figures.
+     - minor
+     - The stage lifts the mark on the used spares and their tie nets only.
+       The flop sits mid-chain and its hold is timed. The change has its own
+       record rows and design file (``eco/design.json``), the documents are
+       changed in place, and the views come from the changed layout with the
+       LEF equal to 1.1's.
+     - Sign-off of ``chiusi_ldpc_eco1`` (record, bench, rtl, gatesim, slack;
+       runs 39 and 40); the flag flop's hold at FF +45.6 ps and its clock
+       0.4 ps after ``beat[0]`` (record 14); ``make eco1-views-check``
+       (run 43).

@@ -723,10 +723,9 @@ a ``[frozen]`` table against the base's DEF:
 .. code-block:: toml
 
    [frozen]
-   start = "build/base/final.def"
+   start = "build/flow/final.def"
    keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
    layers = ["V7", "M8", "V8", "M9"]
-   reason = "metal-only change on the release's layout"
 
 ``placement`` and ``base_layers`` fail on any cell, fill or tap that was
 added, removed, moved, turned or resized, ``pins``, ``pin_order``,
@@ -734,5 +733,54 @@ added, removed, moved, turned or resized, ``pins``, ``pin_order``,
 any wire, via or fill that changed on the layers that carry power alone. The
 rails and straps on M1 to M7 share their layers with signal wires, which the
 change may alter, so the frozen check does not cover them. The change script
-touches no special net, and sign-off's grid and drop checks run again on the
-changed layout.
+touches no special net, and ``scripts/eco_diff.py`` shows it: it compares the
+base's and the change's DEF section by section, and fails when a cell, pin,
+special net (the grid on every layer), row or the die differs, or when a net
+outside the change's list of touched nets has other wires. It also counts
+the changed shapes on each layer. Sign-off's grid and drop checks run again
+on the changed layout.
+
+Change 1: frame status on the last beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first change (release 1.2) adds the output queue's frame flag (section
+Frame status). ``eco/eco1.patch`` holds the RTL, model and bench changes, and
+``make eco1-src`` applies it to a copy of ``rtl/``, ``model/``, ``tb/`` and
+``tests/`` in ``build/eco1/src`` and makes the vectors again with the patched
+model. The base is release 1.1 rebuilt by make, and ``make base-check`` stops
+the change unless its final DEF and netlist have run 34's SHA-256 digests
+(``tools/eco1.mk`` records them with the tools and thread count that made
+them).
+
+Synthesis of the patched RTL differs from the base's in three cones: the new
+register and the next values of ``skid_unconverged`` and
+``out_unconverged``. Three nets of the base netlist already carry what they
+need, each with reset folded in: ``_17990_`` (the beat is a frame's last),
+``_18004_`` (the head position's flag) and ``net241`` (the queue's reset).
+With F the flag, L and X the first two nets,
+
+* F's next value is !L & (!rst & F | X), an ``AO22`` fed by an inverter on L
+  and a ``NOR2`` of the reset and the flop's QN;
+* the beat's flag is L & F | X, an ``AO32`` fed by an inverter on QN, and it
+  takes X's place at ``skid_unconverged``'s D and at the ``AO32`` before
+  ``out_unconverged``.
+
+The flag changes only when a beat issues or in reset, which is exactly the
+enable of the beat counter's clock gate, so the flag flop hangs on that gate's
+clock net beside ``beat[0]`` to ``beat[2]``, with its scan enable on the same
+tree as theirs. It joins chain 28 between ``beat[0]`` and ``beat[1]``, which
+clock on the same net, so the chain grows to 321 and returns its bits
+inverted. All six cells come from spare group 50, 4.3 um from the queue
+(``flow/eco1_edits.tcl``).
+
+``flow/eco1.tcl`` runs on the base's routed database at four threads. It
+lifts ``dont_touch`` from the six spares and the nets on their pins, makes
+the connections, takes up the wires of the 13 nets whose pins changed and
+routes them again. With no global-route capacity above M4, where the base had
+routed all 13, only one jog reaches M5. It writes the final database, DEF and
+netlist, the used spares (``reports/spares_used.tsv``), the register each
+spare flop becomes, the touched nets and the new stitch list. The change's
+sign-off configuration (``signoff/chiusi_ldpc_eco1.toml``) bounds
+``nets_rerouted`` to those 13 nets and holds the cells added, removed,
+moved and resized to none. Runs 37 and 38 give the layers and shapes that changed, and
+the change's timing.
