@@ -329,6 +329,18 @@ $(FLOW)/pictures/%.png: $(FLOW)/%.def flow/picture.tcl flow/settings.tcl
 		timeout 600 openroad -gui -no_init flow/picture.tcl < /dev/null > $(FLOW)/logs/picture_$*.log 2>&1
 	test -s $@
 
+# The change's corner of the layout, spare group 50 and the touched nets
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/pictures/change.png
+
+$(ECO1)/pictures/change.png: $(ECO1_FLOW)/final.def $(ECO1_FLOW)/reports/nets_touched.txt flow/eco1_picture.tcl \
+		flow/settings.tcl
+	mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(THREADS) PICTURE_DEF=$< PICTURE_STEM=$(basename $@) \
+		PICTURE_NETS=$(ECO1_FLOW)/reports/nets_touched.txt \
+		timeout 600 openroad -gui -no_init flow/eco1_picture.tcl < /dev/null > $(@D)/change.log 2>&1
+	test -s $@
+
 $(FLOW)/floorplan.def: $(FLOW)/1_floorplan.def
 	cp $< $@
 $(FLOW)/place.def: $(FLOW)/2_3_place.def

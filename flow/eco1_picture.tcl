@@ -1,0 +1,29 @@
+# The change's corner of the layout, its touched nets highlighted, drawn off screen
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_lef $platform_dir/lef/fakeregfile_64x64.lef
+read_def $::env(PICTURE_DEF)
+
+# Spare group 50 and the output queue beside it
+set area {34.0 71.0 50.0 89.0}
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+set touched [open $::env(PICTURE_NETS)]
+foreach name [split [string trim [read $touched]] "\n"] {
+    select -type Net -name $name -highlight 0
+}
+close $touched
+select -type Inst -name spare_50_* -highlight 1
+save_image -area $area -width 1200 $::env(PICTURE_STEM).png
+exit
