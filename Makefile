@@ -224,6 +224,7 @@ $(VIEWS)/chiusi_ldpc.gds: $(VIEWS_LAYOUT)/final.gds
 STA ?= sta
 VIEWS_CHECK := $(VIEWS_WORK)/check
 VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
+VIEWS_CONFIG ?= signoff/chiusi_ldpc.toml
 PORT_SLACK_TOLERANCE := 5
 SIGNOFF_SLACK_TOLERANCE := 2
 .PHONY: views-check
@@ -244,7 +245,8 @@ views-check: $(VIEW_FILES)
 			$(PNR) flow/views_check_timing.tcl > $(VIEWS_CHECK)/router_flat_$${mode}_SS.log 2>&1; \
 	done
 	-$(PYTHON_EXE) flow/views_check_signoff.py --check $(VIEWS_CHECK) --signoff $(VIEWS_SIGNOFF) --def $(VIEWS_LAYOUT)/final.def \
-		--mode func --corners SS FF --tolerance $(SIGNOFF_SLACK_TOLERANCE) > $(VIEWS_CHECK)/signoff_ports.log 2>&1
+		--config $(VIEWS_CONFIG) --mode func --corners SS FF --tolerance $(SIGNOFF_SLACK_TOLERANCE) \
+		> $(VIEWS_CHECK)/signoff_ports.log 2>&1
 	tclsh flow/views_check_summary.tcl $(VIEWS_CHECK)
 
 # The report is a view whether the wire rule passes or not; the verdict is
@@ -284,7 +286,7 @@ eco1-views: eco1
 
 eco1-views-check: eco1-views views
 	$(MAKE) --no-print-directory views-check VIEWS=$(ECO1_VIEWS) VIEWS_LAYOUT=$(ECO1_FLOW) \
-		VIEWS_SIGNOFF=$(SIGNOFF_ECO1_OUT)
+		VIEWS_SIGNOFF=$(SIGNOFF_ECO1_OUT) VIEWS_CONFIG=signoff/chiusi_ldpc_eco1.toml
 	cmp $(ECO1_VIEWS)/chiusi_ldpc.lef $(VIEWS)/chiusi_ldpc.lef && echo "abstract: the change's LEF equals the base's"
 	for corner in SS FF; do \
 		env CHECK_CORNER=$$corner VIEWS=$(ECO1_VIEWS) CHECK_DRIVERS=$(ECO1_VIEWS)/work/sdc/drivers.sdc \

@@ -7,6 +7,7 @@ import json
 import math
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 
@@ -74,13 +75,16 @@ def views_slacks(table):
     return worst, groups
 
 
-def layout_of(report, definition):
-    """The sign-off run must have read the same final DEF as the views."""
-    digest = hashlib.sha256(definition.read_bytes()).hexdigest()
-    signed = [value for key, value in report["inputs"].items() if key.endswith("final.def")]
-    if len(signed) != 1:
-        raise ValueError("sign-off's report names no single final DEF among its inputs")
-    return signed[0] == digest
+def layout_of(report, definition, config):
+    """The sign-off run must be the configuration's, on the same final DEF as the views."""
+    settings = tomllib.loads(config.read_text())
+    name = settings.get("name", config.stem)
+    if report.get("name") != name:
+        raise ValueError(f"sign-off's report is of {report.get('name')}, not of {name} ({config})")
+    judged = settings["files"]["def"]
+    if judged not in report["inputs"]:
+        raise ValueError(f"sign-off's report does not list {judged}, the final DEF of {config}")
+    return report["inputs"][judged] == hashlib.sha256(definition.read_bytes()).hexdigest()
 
 
 def main():
@@ -88,6 +92,7 @@ def main():
     parser.add_argument("--check", required=True, type=Path, help="the read-back's folder with its port tables")
     parser.add_argument("--signoff", required=True, type=Path, help="a sign-off run's folder with report.json")
     parser.add_argument("--def", dest="definition", required=True, type=Path, help="the views' final DEF")
+    parser.add_argument("--config", required=True, type=Path, help="the sign-off configuration of that run")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--tolerance", type=float, default=2.0, help="ps")
@@ -96,7 +101,7 @@ def main():
     failed = 0
     try:
         report = json.loads((args.signoff / "report.json").read_text())
-        same = layout_of(report, args.definition)
+        same = layout_of(report, args.definition, args.config)
         slack_items = {item["name"]: item for item in report["checks"]["slack"]["items"]}
     except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"FAIL sign-off's report in {args.signoff}: {error}")
