@@ -285,14 +285,21 @@ eco1-views: eco1
 	$(MAKE) --no-print-directory views VIEWS=$(ECO1_VIEWS) VIEWS_LAYOUT=$(ECO1_FLOW)
 
 eco1-views-check: eco1-views views
+	status=0; \
 	$(MAKE) --no-print-directory views-check VIEWS=$(ECO1_VIEWS) VIEWS_LAYOUT=$(ECO1_FLOW) \
-		VIEWS_SIGNOFF=$(SIGNOFF_ECO1_OUT) VIEWS_CONFIG=signoff/chiusi_ldpc_eco1.toml
-	cmp $(ECO1_VIEWS)/chiusi_ldpc.lef $(VIEWS)/chiusi_ldpc.lef && echo "abstract: the change's LEF equals the base's"
+		VIEWS_SIGNOFF=$(SIGNOFF_ECO1_OUT) VIEWS_CONFIG=signoff/chiusi_ldpc_eco1.toml || status=1; \
+	if cmp $(ECO1_VIEWS)/chiusi_ldpc.lef $(VIEWS)/chiusi_ldpc.lef; then \
+		echo "PASS abstract: the change's LEF equals the base's"; \
+	else \
+		echo "FAIL abstract: the change's LEF differs from the base's"; status=1; \
+	fi; \
 	for corner in SS FF; do \
 		env CHECK_CORNER=$$corner VIEWS=$(ECO1_VIEWS) CHECK_DRIVERS=$(ECO1_VIEWS)/work/sdc/drivers.sdc \
-			FLOW_THREADS=$(THREADS) openroad -no_init -exit flow/eco1_timing.tcl > $(ECO1)/timing_$$corner.log 2>&1; \
-		status=$$?; grep -E '^(eco1|PASS|FAIL)' $(ECO1)/timing_$$corner.log; test $$status -eq 0 || exit 1; \
-	done
+			FLOW_THREADS=$(THREADS) openroad -no_init -exit flow/eco1_timing.tcl > $(ECO1)/timing_$$corner.log 2>&1 \
+			|| status=1; \
+		grep -E '^(eco1|PASS|FAIL)' $(ECO1)/timing_$$corner.log; \
+	done; \
+	exit $$status
 
 # The project's own checks on the change's layout, the four-state check on
 # its RTL and the equivalence of its netlist
