@@ -7,10 +7,16 @@ the frame distributor, and a power mesh on M8 and M9. The chip places the
 block, drives clock, reset and scan from the west, takes the decoded stream
 on the south edge and feeds the mesh from bumps above it.
 
-Figures measured on the layout come from run 34, the release run of ``make
-signoff`` from a clean checkout, and each of them says "run 34". Figures of
-the views' read-back come from run 36, which read run 34's views back. The
-other figures are the specification's.
+These notes describe release 1.2. It is release 1.1's layout with one
+metal-only change, which adds the frame status to the last output beat
+(section Frame status on the last beat). The change moved no cell, pin or supply shape, and
+its abstract equals 1.1's, so every figure of the outline, pins, placement
+and grid is the same in both. Figures measured on 1.1's layout come from run
+34, the release run of 1.1's ``make signoff`` from a clean checkout, and say
+"run 34". Figures that the change could alter (timing, clocks, chains, power
+and drop) come from run 41, the release run of 1.2's ``make signoff``, and
+say "run 41". Figures of the views' read-back come from run 36 (1.1's views)
+or run 44 (1.2's). The other figures are the specification's.
 
 Outline
 -------
@@ -95,7 +101,10 @@ sign-off against release 1.0's DEF found 93 pin shapes changed, the 29 south
 pins and 64 of the 67 west pins (``clk`` went from M6 to M4), and 25 pins in
 another order along their edge, 22 of them on the south edge. The 93 notch
 pins are unchanged. A chip that took release 1.0's abstract must therefore
-take release 1.1's, and route again to the south and west pins.
+take release 1.1's, and route again to the south and west pins. Release 1.2
+keeps every pin of 1.1, and its abstract equals 1.1's byte for byte
+(run 44), so a chip built with 1.1's abstract takes 1.2 without routing
+again.
 
 Input stream and port budgets
 -----------------------------
@@ -160,7 +169,7 @@ Clock), and any skew between them and it comes out of the neighbour's share.
 On the block's side the port registers lie within 38.2 ps of the mean at SS,
 against sign-off's limit of 47.1 ps, and the outputs meet their budget with at
 least +175.7 ps of setup slack at SS and +64.8 ps of hold slack at FF
-(run 34).
+(run 34). Run 41 reads the same port skew, 38.15 ps against 38.16 ps.
 
 The block's own constraints give each port delay the register nearest the
 mean as its reference, and the timer counts a minimum delay from that
@@ -176,6 +185,28 @@ and 179.5 ps early and 209.4 ps late at FF (run 34). A top must time each
 corner with that corner's file. A top that drives ``clk`` otherwise changes
 the block's insertion delay, and its port delays must move by the same
 amount.
+
+
+Frame status on the last beat
+-----------------------------
+
+Release 1.2 changes what ``out_unconverged`` means on the last beat of a
+frame (``out_last`` high). There it is high when any of the frame's 40
+positions retired without passing its syndrome, so the RS decoder can take a
+frame's status from that beat alone. On every other beat it still flags the
+beat's own position, and the first seven beats of position 39 show that
+position alone. The interface specification, section Output frames, gives
+the rule with an example.
+
+=========  ===============================================================
+release    ``out_unconverged`` on the last beat is high when
+=========  ===============================================================
+1.0, 1.1   position 39 retired unconverged
+1.2        any of the frame's 40 positions retired unconverged
+=========  ===============================================================
+
+This is the only difference at the ports between 1.1 and 1.2. Timing,
+budgets, pins and the abstract are the same.
 
 Clock
 -----
@@ -280,10 +311,12 @@ is given in the interface specification, section Reset.
 Scan
 ----
 
-Every flip-flop but the synchronizer's two and the 64 spare flip-flops
-(section Spare cells and metal-only changes) is a scan flip-flop, 10,239 in
-all, stitched by location into 32 chains against the specification's limit
-of 350 flip-flops a chain. Chain k runs from ``scan_in[k]`` to
+Every flip-flop but the synchronizer's two and the 63 unused spare
+flip-flops (section Spare cells and metal-only changes) is a scan flip-flop,
+10,240 in all, stitched into 32 chains against the specification's limit of
+350 flip-flops a chain. Release 1.1 stitched them by location, and release
+1.2's frame flag, a spare flip-flop, joined chain 28 between two of the
+output queue's beat counter flip-flops. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 6 hold the register file's 2,240 flip-flops
 inside its fence, and chains 7 to 31 the other 7,999. Each set is cut into
 bands from south to north, and each chain runs east along the lower half of
@@ -293,13 +326,18 @@ west edge.
 ======  =========================================  ==========  ==============
 chain   ports                                      flip-flops  output
 ======  =========================================  ==========  ==============
-0-30    ``scan_in[k]`` to ``scan_out[k]``          320 each    as shifted in
+0-27    ``scan_in[k]`` to ``scan_out[k]``          320 each    as shifted in
+28      ``scan_in[28]`` to ``scan_out[28]``        321         inverted
+29-30   ``scan_in[k]`` to ``scan_out[k]``          320 each    as shifted in
 31      ``scan_in[31]`` to ``scan_out[31]``        319         inverted
 ======  =========================================  ==========  ==============
 
-The lengths are run 34's. The scan flip-flop (``SDFHx1``) has only an
-inverting output. A chain of even length therefore returns its bits as they
-were shifted in, and chain 31 returns them inverted.
+The lengths are release 1.2's (run 41). In releases 1.0 and 1.1 chain 28 has
+320 flip-flops and returns its bits as shifted in. The scan flip-flop
+(``SDFHx1``) has only an inverting output. A chain of even length therefore
+returns its bits as they were shifted in, and chains 28 and 31 return them
+inverted. The frame flag is the 126th flip-flop of chain 28 (position 125
+from ``scan_in[28]``), so a pattern for 1.1 shifts one bit short there.
 
 Shift runs at 100 MHz (mode ``shift``, 10 ns) with ``scan_en`` held at 1.
 ``scan_en`` selects the scan input of the scan flip-flops, and it is the
@@ -310,9 +348,9 @@ afterwards. In mode ``func`` ``scan_en`` must be held low. It is timed there
 as a west input with 376 ps, so it can change at a clock edge like any
 other input.
 
-In run 34 mode ``shift`` met setup with +7.53 ns at SS and hold with +9.5 ps
+In run 41 mode ``shift`` met setup with +7.53 ns at SS and hold with +9.5 ps
 at FF, and all 32 chains shifted in the scan simulation of the final
-netlist.
+netlist, chain 28 with 321 flip-flops.
 
 Power
 -----
@@ -413,7 +451,13 @@ The spare cells are placed FIXED, so that no later stage of the flow moves
 or resizes them. Every input of a group, the clock pins of its flip-flop and
 clock gate included, is tied low through the group's own ``TIELOx1``, and
 no output drives anything. The spare flip-flops are therefore on no scan
-chain, and no spare cell is on the clock tree. The specification gives the mix of a group
+chain, and no spare cell is on the clock tree. Release 1.2 uses six cells of
+group 50, beside the output queue (a flip-flop, two inverters, a ``NOR2``,
+an ``AO22`` and an ``AO32``), for the frame flag. The flag flip-flop takes its
+clock from the beat counter's clock gate and its scan enable from the
+``scan_en`` tree, as its neighbours do. The other 762 spares stay tied.
+The layout check and the scan simulation read the list of used spares and
+the stitch list that the change wrote. The specification gives the mix of a group
 in section Floorplan, Spare cells, and the procedure for a change in section
 Metal-only changes. Such a change keeps every cell, the power grid, the pins
 and the outline as they are. The chip must not place, route or fill over the
@@ -423,21 +467,26 @@ Routing over the block).
 Limits and open items
 ---------------------
 
-In run 34 the block meets setup in mode ``func`` with +44.1 ps at SS, and
-hold with +30.5 ps at SS and +9.5 ps at FF, after the 8 ps hold uncertainty.
+In run 41 release 1.2 meets setup in mode ``func`` with +44.1 ps at SS, and
+hold with +30.5 ps at SS and +9.5 ps at FF, after the 8 ps hold uncertainty,
+as release 1.1 did in run 34.
 The +9.5 ps at FF is the block's internal hold margin. Its worst path is a
 scan link inside the register file, from ``u_post_rf.g_entry[7].value[68]``
 to ``u_post_rf.g_entry[11].value[96]``, timed in mode ``func`` because
 ``scan_en`` is left free there. Flat timing at the chip can read hold inside
 a block a few ps worse than the block's own timing, and this margin is what
-the block leaves for it. Sign-off ended SIGNOFF PASS in run 34.
+the block leaves for it. Sign-off ended SIGNOFF PASS in run 34 for 1.1 and
+in run 41 for both the base and the change of 1.2. The change's flag
+flip-flop has +45.6 ps of hold at FF on its data input and +34.8 ps on its
+scan input (run 44).
 
 .. list-table::
    :header-rows: 1
    :widths: 26 40 34
 
    * - item
-     - figure (run 34, read-back run 36)
+     - figure (run 34, read-back run 36; 1.2's read-back, run 44, gives
+       each within 0.1 ps)
      - for the chip
    * - static drop
      - VDD 1.84%, VSS 1.48% with the assumed bump map
@@ -483,7 +532,9 @@ the block leaves for it. Sign-off ended SIGNOFF PASS in run 34.
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/views/``: the merged GDS, the
+``make views`` writes every view of the base into ``build/views/`` and
+``make eco1-views`` every view of release 1.2 into ``build/eco1/views/``:
+the merged GDS, the
 abstract (LEF), the timing models and SPEF at SS and FF, the netlist, each
 mode's constraints at SS and at FF written out resolved, and the register
 file's wire-length report. The constraints and the timing models leave out

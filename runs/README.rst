@@ -47,6 +47,14 @@ run  commit       stage reached     WNS (ps)    TNS (ps)    hold        overflow
 34   f7567e5      sign-off (whole)  +44.1       0           +9.5        0         0           9,691
 35   f7567e5      sign-off release  +44.1       0           +9.5        0         0           9,691
 36   f7567e5      views read-back   +44.1       0           +9.5        0         0           9,691
+37   b57987a      change, 4 tries   --          --          --          --        186 router  9,691
+38   uncommitted  sign-off (trial)  +44.1       0           +9.5        --        0           9,691
+39   ab8a4fa      sign-off, record  +44.1       0           +9.5        --        0           9,691
+40   ab8a4fa      sign-off, cut     --          --          --          --        --          9,691
+41   e6b232f      sign-off (whole)  +44.1       0           +9.5        --        0           9,691
+42   e6b232f      sign-off release  +44.1       0           +9.5        0         0           9,691
+43   e6b232f      sign-off release  +44.1       0           +9.5        --        0           9,691
+44   7a16a83      views read-back   +44.1       0           +9.5        --        0           9,691
 ===  ===========  ================  ==========  ==========  ==========  ========  ==========  =====
 
 From run 02 on, overflow counts gcell edges over their real capacity at the
@@ -97,7 +105,20 @@ the new constraints, and run 32 reads run 30's views back against its
 sign-off (12-view-constraints.rst). Runs 27 to 29 give the router's figures
 after the ECO; runs 30 and 32 give sign-off's. Run 34 is release 1.1, ``make signoff`` from a clean checkout of commit
 f7567e5, run 35 the sign-off command's release run on its layout, and run
-36 reads its views back (13-release-1.1.rst). ``layout.png`` is run 34's
+36 reads its views back (13-release-1.1.rst). Runs 37 to 44 are release
+1.2, the first metal-only change, on run 34's layout rebuilt with its
+digests. Run 37 is the change's stage tried four ways and run 38 a trial
+sign-off of the committed way (14-metal-only-change-1.rst). Run 39 is the
+change's whole sign-off with ``--record``, which wrote its rows into
+``runs/signoff.csv``. Run 40 was a sign-off of the base started by mistake
+(``make -n signoff`` runs the recipe, whose lines call make) and stopped
+after its gate-level simulation; it decided nothing. Run 41 is ``make
+signoff`` from a clean checkout of commit e6b232f, runs 42 and 43 the sign-off
+command's release runs of the base and the change, and run 44 reads the
+change's views back (15-release-1.2.rst). Rows 38, 39, 41, 43 and 44 are the
+change's layout (``chiusi_ldpc_eco1``), with no global route of their own,
+so no overflow; row 42 is the base's. ``layout.png`` is run 34's
 ``build/flow/pictures/final_routes.png`` from ``make pictures``, scaled to
-800 pixels wide with ImageMagick's ``convert``.
-
+800 pixels wide with ImageMagick's ``convert``. ``eco1-change.png`` is ``make eco1-picture``'s
+``build/eco1/pictures/change.png`` of the change's final DEF, the same in
+runs 39 and 41, scaled the same way.
