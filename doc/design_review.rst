@@ -267,7 +267,7 @@ them pass on commit 6c8a175.
        hold a used spare to an ordinary cell's rules (a used flip-flop on its
        chain, ``SE`` on ``scan_en``, ``CLK`` from the tree) and keep the
        unused ones tied. The base passes a list with the header alone.
-     - ``make signoff`` on the change (run 40): scan simulation of all 32
+     - ``make signoff`` on the change (run 41): scan simulation of all 32
        chains with chain 28 at 321, layout and final-target checks.
        ``make test``: a used spare left tied and an unused spare wired in,
        both caught.
@@ -280,7 +280,7 @@ them pass on commit 6c8a175.
      - ``tools/eco1.mk`` records the SHA-256 of run 34's final DEF and
        netlist with the tool versions and thread count, and make stops the
        change when the rebuilt base differs.
-     - ``make base-check`` in ``make signoff`` (run 40) prints the digest
+     - ``make base-check`` in ``make signoff`` (run 41) prints the digest
        comparison; with one digit of the recorded digest changed it stopped
        the change (record 14).
    * - E3
@@ -299,7 +299,7 @@ them pass on commit 6c8a175.
      - Runs 37 and 38 (record 14): 13 nets rerouted of 13 touched, shapes
        changed on V1 to V4 and M2 to M5 only, port skew 38.15 ps against
        38.16 ps, hold at FF +9.5 ps as before; sign-off's frozen check,
-       goals, clocks and slack in runs 39 and 40.
+       goals, clocks and slack in runs 39 and 41.
    * - E4
      - Frame A has only position 39 unconverged and frame B is clean. Beat
        319 of A both sets and clears the frame flag, and a spare mapping in
@@ -311,7 +311,7 @@ them pass on commit 6c8a175.
      - Bench run ``+case=status`` (a 39-only frame followed by a clean one,
        with the last beat held in the skid register on every other frame) on
        the patched RTL and on the changed netlist in sign-off's gate-level
-       simulation (runs 39 and 40); the unit bench's mutant in which the set
+       simulation (runs 39 and 41); the unit bench's mutant in which the set
        wins is caught.
    * - E5
      - Minor. The spares and tie nets carry ``dont_touch``, which blocks
@@ -329,6 +329,6 @@ them pass on commit 6c8a175.
        changed in place, and the views come from the changed layout with the
        LEF equal to 1.1's.
      - Sign-off of ``chiusi_ldpc_eco1`` (record, bench, rtl, gatesim, slack;
-       runs 39 and 40); the flag flop's hold at FF +45.6 ps and its clock
+       runs 39 and 41); the flag flop's hold at FF +45.6 ps and its clock
        0.4 ps after ``beat[0]`` (record 14); ``make eco1-views-check``
-       (run 43).
+       (run 44).
