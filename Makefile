@@ -332,7 +332,7 @@ $(FLOW)/1_floorplan.def: $(FLOW)/1_floorplan.odb
 # Pictures, drawn by OpenROAD's viewer off screen
 pictures: $(FLOW)/pictures/floorplan.png $(FLOW)/pictures/place.png $(FLOW)/pictures/final.png
 
-$(FLOW)/pictures/%.png: $(FLOW)/%.def flow/picture.tcl flow/settings.tcl
+$(FLOW)/pictures/%.png: $(FLOW)/%.def flow/picture.tcl flow/picture_layout.tcl flow/settings.tcl
 	mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(THREADS) PICTURE_DEF=$< PICTURE_STEM=$(basename $@) PICTURE_HEAT=1 PICTURE_ROUTES=1 \
 		timeout 600 openroad -gui -no_init flow/picture.tcl < /dev/null > $(FLOW)/logs/picture_$*.log 2>&1
@@ -343,7 +343,7 @@ $(FLOW)/pictures/%.png: $(FLOW)/%.def flow/picture.tcl flow/settings.tcl
 eco1-picture: $(ECO1)/pictures/change.png
 
 $(ECO1)/pictures/change.png: $(ECO1_FLOW)/final.def $(ECO1_FLOW)/reports/nets_touched.txt flow/eco1_picture.tcl \
-		flow/settings.tcl
+		flow/picture_layout.tcl flow/settings.tcl
 	mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(THREADS) PICTURE_DEF=$< PICTURE_STEM=$(basename $@) \
 		PICTURE_NETS=$(ECO1_FLOW)/reports/nets_touched.txt \

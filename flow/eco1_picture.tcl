@@ -1,14 +1,6 @@
 # The change's corner of the layout, its touched nets highlighted, drawn off screen
 
-set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour $flavours {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_lef $platform_dir/lef/fakeregfile_64x64.lef
-read_def $::env(PICTURE_DEF)
+source [file dirname [info script]]/picture_layout.tcl
 
 # Spare group 50 and the output queue beside it
 set area {34.0 71.0 50.0 89.0}
