@@ -5,7 +5,36 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 export PLATFORM_DIR
 
+# Grades. One RTL, one set of constraints and one flow serve both: the
+# 1.0625 GHz grade chiusi_ldpc, which builds in build/, and the 1.125 GHz
+# grade chiusi_ldpc_1125, which builds in build/chiusi_ldpc_1125/. Each
+# grade's period and port budgets stand as numbers in constraints/GRADE.sdc,
+# and its sign-off configuration is signoff/GRADE.toml. A flow setting that
+# the 1.125 GHz grade changes stands in flow/grade_GRADE.tcl, which
+# flow/settings.tcl reads after its own values, 2.0's. make GRADE=NAME
+# builds one grade; make signoff builds and signs off both.
+GRADES := chiusi_ldpc chiusi_ldpc_1125
+GRADE ?= chiusi_ldpc
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), which is none of $(GRADES))
+endif
+ifeq ($(GRADE),chiusi_ldpc)
 BUILD := build
+else
+BUILD := build/$(GRADE)
+endif
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+# The 1.0625 GHz grade's GDS, views and sign-off wait for its digest check
+# (tools/digests.mk)
+ifeq ($(GRADE),chiusi_ldpc)
+DIGEST_STAMP := $(BUILD)/digests.sha
+DESIGN_FILE := design.json
+else
+DIGEST_STAMP :=
+DESIGN_FILE := design_1125.json
+endif
+GRADE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
+GRADE_SETTINGS := $(wildcard flow/grade_$(GRADE).tcl)
 SYNTH := $(BUILD)/synth
 FLOW := $(BUILD)/flow
 
@@ -18,9 +47,9 @@ SPARES_UNUSED_LIST ?= $(OWN)/spares_used_none.tsv
 SPARES_USED ?= $(SPARES_UNUSED_LIST)
 
 RTL := rtl/ldpc_pkg.sv $(sort $(filter-out rtl/ldpc_pkg.sv,$(wildcard rtl/*.sv)))
-SDC := constraints/func.sdc
-CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+SDC := constraints/$(GRADE).sdc
+CONSTRAINTS := constraints/common.sdc constraints/func_body.sdc constraints/shift.sdc $(SDC)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(GRADE_SETTINGS)
 
 include tools/flow.mk
 
@@ -49,7 +78,7 @@ $(SYNTH)/chiusi_ldpc.v: $(SYNTH)/inputs.sha
 # Floorplan: outline, macros, fence, taps, power grid, pins and scan flip-flops
 floorplan: $(FLOW)/1_floorplan.odb
 
-LAYOUT_ENV = FLOW_RESULTS=$(FLOW) FLOW_SDC=$(SDC) FLOW_NETLIST=$(SYNTH)/chiusi_ldpc.v FLOW_THREADS=$(THREADS)
+LAYOUT_ENV = FLOW_RESULTS=$(FLOW) FLOW_SDC=$(SDC) FLOW_NETLIST=$(SYNTH)/chiusi_ldpc.v FLOW_THREADS=$(THREADS) FLOW_GRADE=$(GRADE)
 
 $(FLOW)/floorplan.sha: $(SYNTH)/chiusi_ldpc.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl \
 		flow/pins.tcl flow/edge_pins.tsv flow/scan_swap.tcl flow/spares.tcl FORCE
@@ -64,7 +93,7 @@ $(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sha
 place: $(FLOW)/2_3_place.odb
 
 $(FLOW)/place.sha: $(FLOW)/1_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-		flow/pins.tcl flow/edge_pins.tsv flow/report.tcl FORCE
+		flow/report.tcl FORCE
 	$(stamp)
 
 $(FLOW)/2_3_place.odb $(FLOW)/2_2_global.def $(FLOW)/2_3_place.def $(FLOW)/2_3_place.v &: $(FLOW)/place.sha
@@ -138,7 +167,7 @@ CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavo
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(FLOW)/final.gds: %/final.gds: %/final.def flow/merge_gds.py
+$(FLOW)/final.gds: %/final.gds: %/final.def flow/merge_gds.py | $(DIGEST_STAMP)
 	mkdir -p $*/logs
 	$(PYTHON_EXE) flow/merge_gds.py --def $< --top chiusi_ldpc --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --gds $(CELL_GDS) \
@@ -157,9 +186,9 @@ VIEWS_WORK := $(VIEWS)/work
 VIEW_SDC := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS)/chiusi_ldpc_$(mode)_$(corner).sdc))
 VIEW_FILES := $(addprefix $(VIEWS)/chiusi_ldpc,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef) $(VIEW_SDC) \
 	$(VIEWS)/rf_wire_length.rpt
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) | $(DIGEST_STAMP)
 
-$(VIEWS_WORK)/sdc/func.sdc $(VIEWS_WORK)/sdc/shift.sdc $(VIEWS_WORK)/sdc/drivers.sdc &: $(CONSTRAINTS)
+$(VIEWS_WORK)/sdc/$(GRADE).sdc $(VIEWS_WORK)/sdc/shift.sdc $(VIEWS_WORK)/sdc/drivers.sdc &: $(CONSTRAINTS)
 	mkdir -p $(@D)
 	for file in $(CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	sed -n '/set_driving_cell/p' $(CONSTRAINTS) > $(@D)/drivers.sdc
@@ -174,9 +203,9 @@ $(VIEWS)/chiusi_ldpc_%.spef: $(VIEWS_LAYOUT)/final.def flow/views_spef.tcl $(FLO
 	env $(VIEW_ENV) VIEW_CORNER=$* openroad -no_init -exit flow/views_spef.tcl > $(VIEWS_WORK)/spef_$*.log 2>&1
 	test -s $@
 
-$(VIEWS)/chiusi_ldpc_%.lib: $(VIEWS_LAYOUT)/final.odb $(VIEWS)/chiusi_ldpc_%.spef $(VIEWS_WORK)/sdc/func.sdc flow/views.tcl \
+$(VIEWS)/chiusi_ldpc_%.lib: $(VIEWS_LAYOUT)/final.odb $(VIEWS)/chiusi_ldpc_%.spef $(VIEWS_WORK)/sdc/$(GRADE).sdc flow/views.tcl \
 		flow/report.tcl $(FLOW_COMMON)
-	env $(VIEW_ENV) FLOW_SDC=$(VIEWS_WORK)/sdc/func.sdc VIEW_CORNER=$* $(PNR) flow/views.tcl \
+	env $(VIEW_ENV) FLOW_SDC=$(VIEWS_WORK)/sdc/$(GRADE).sdc VIEW_CORNER=$* $(PNR) flow/views.tcl \
 		> $(VIEWS_WORK)/views_$*.log 2>&1
 	test -s $@
 
@@ -184,11 +213,13 @@ $(VIEWS_WORK)/router_abstract.lef: $(VIEWS)/chiusi_ldpc_SS.lib
 
 # Each mode's constraints at each corner as the timer holds them, with no
 # sourced file, variable or reference pin left (chiusi_ldpc_func_SS.sdc)
+VIEW_MODE_SDC_func := $(SDC)
+VIEW_MODE_SDC_shift := constraints/shift.sdc
 $(VIEWS)/chiusi_ldpc_%.sdc: $(VIEWS_LAYOUT)/final.odb $(VIEWS)/chiusi_ldpc_SS.spef $(VIEWS)/chiusi_ldpc_FF.spef \
 		$(CONSTRAINTS) flow/views_sdc.tcl $(FLOW_COMMON)
 	mkdir -p $(VIEWS_WORK)/sdc
 	env $(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-		VIEW_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1
+		VIEW_SDC=$(VIEW_MODE_SDC_$(word 1,$(subst _, ,$*))) $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1
 	test -s $@
 	! grep -E -n '^[[:space:]]*(source|set) |set_driving_cell|-reference_pin' $@
 
@@ -223,7 +254,7 @@ STA ?= sta
 LEF_PINS_SHA256 := 2ac95684947ce52b771091dd457a0625cea2cea31f4707346ecf59a6fb8ecb76
 VIEWS_CHECK := $(VIEWS_WORK)/check
 VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
-VIEWS_CONFIG ?= signoff/chiusi_ldpc.toml
+VIEWS_CONFIG ?= $(SIGNOFF_CONFIG)
 PORT_SLACK_TOLERANCE := 5
 SIGNOFF_SLACK_TOLERANCE := 2
 .PHONY: views-check
@@ -258,18 +289,28 @@ $(VIEWS)/rf_wire_length.rpt: $(VIEWS_LAYOUT)/final.def scripts/rf_wires.py
 	$(MAKE) --no-print-directory rf-wires ROUTED_DEF=$< RF_REPORT=$@ OWN=$(VIEWS_WORK) || test -s $@
 	grep -q -E '^(PASS|FAIL) rf_wires' $@
 
-# Sign-off from a clean checkout: the sign-off command and the project's own
-# checks. Fragments from tools/ and scripts/ add their targets to
-# PROJECT_CHECKS. Every check runs, and any failure fails the target.
+# Sign-off from a clean checkout: both grades, one after the other, each with
+# the sign-off command and the project's own checks. Fragments from tools/ and
+# scripts/ add their targets to PROJECT_CHECKS. Every check runs, and any
+# failure fails the target. The 1.0625 GHz grade stops at its digest check.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 PROJECT_CHECKS := check test xcheck clock-spread
 
-signoff: gds views
+.PHONY: signoff-grade
+signoff:
 	status=0; \
-	signoff run signoff/chiusi_ldpc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	for grade in $(GRADES); do \
+		echo "== grade $$grade"; \
+		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade: $(DIGEST_STAMP) gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/signoff.log; \
-	for target in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory GRADE=$(GRADE) $$target || status=1; done; \
 	exit $$status
 
 # Equivalence of the synthesized and the placed netlist to the RTL
@@ -293,7 +334,7 @@ CLOCK_SPREAD_LIMIT := 40
 .PHONY: clock-report clock-spread
 clock-report: $(CLOCK_REPORT)/clock_arrival.txt
 
-$(CLOCK_REPORT)/clock_arrival.txt: $(FLOW)/final.def constraints/func.sdc flow/clock_report.tcl $(FLOW_COMMON)
+$(CLOCK_REPORT)/clock_arrival.txt: $(FLOW)/final.def $(CONSTRAINTS) flow/clock_report.tcl $(FLOW_COMMON)
 	mkdir -p $(CLOCK_REPORT)
 	env $(LAYOUT_ENV) CLOCK_REPORT_DIR=$(CLOCK_REPORT) openroad -no_init -exit flow/clock_report.tcl \
 		> $(CLOCK_REPORT)/clock_report.log 2>&1
@@ -326,7 +367,7 @@ BUMP_SHIFT ?= 0 0
 .PHONY: bump-sources bump-scan
 bump-sources: $(FLOW)/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $< --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
-		--origin VDD $(BUMP_VDD) --origin VSS $(BUMP_VSS) --shift $(BUMP_SHIFT) --write signoff/chiusi_ldpc.toml
+		--origin VDD $(BUMP_VDD) --origin VSS $(BUMP_VSS) --shift $(BUMP_SHIFT) --write signoff/chiusi_ldpc.shared.toml
 
 # Shifts of the whole map at which a rail's nearest bump lies farthest from
 # sign-off's worst points, on the west posterior SRAM and the east message SRAM

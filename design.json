@@ -44,7 +44,7 @@
   "model": "model/ldpc_decoder.py",
   "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/chiusi_ldpc.sdc"]},
   "goal": {"figure": "bench_cycles_per_position", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -54,8 +54,14 @@ repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 # Sizing: cells off the critical paths take smaller sizes and higher
 # thresholds while setup keeps its margin, then hold is repaired again at
 # both corners, since a smaller load speeds the cells that drive it.
-repair_timing -recover_power $recover_power_percent -setup_margin $sizing_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+# A grade with sizing_needs_setup keeps every size while setup still fails.
+set setup_before_sizing [worst_slack -max]
+if {$sizing_needs_setup && $setup_before_sizing < 0} {
+    puts "eco: setup fails by [format %.1f [expr {-$setup_before_sizing}]] ps after the repair, so no cell is downsized"
+} else {
+    repair_timing -recover_power $recover_power_percent -setup_margin $sizing_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+}
 
 # Only new and resized cells may move: the others are locked while the
 # placement is made legal.

@@ -38,9 +38,8 @@ source $flow_dir/scan_stitch.tcl
 write_db $results/2_1_stitched.odb
 write_def $results/2_1_stitched.def
 
-# Ports near their cells, each behind a buffer, then the placement for timing
-source $flow_dir/pins.tcl
-place_edge_pins
+# Each port behind a buffer, then the placement for timing. The pins stand
+# where the floorplan put them.
 buffer_ports
 
 # The register file's 60 um rule is a wire length, which timing alone does not

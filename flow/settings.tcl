@@ -40,7 +40,6 @@ set spare_tie TIELOx1
 
 # Pins
 set pin_hor_layers {M4 M6}
-set pin_ver_layers {M5 M7}
 set pin_corner_avoidance 2.0
 set pin_depth 0.2
 
@@ -121,7 +120,20 @@ foreach flavour $flavours {
 # margin for the wires that are routed again.
 set recover_power_percent 100
 set sizing_setup_margin 15
+# Whether sizing waits for setup to pass after the repair. Release 2.0
+# sized in any case, and its setup passed before sizing.
+set sizing_needs_setup 0
 # After sizing, sign-off read hold at FF 1.4 ps below the router on a scan
 # input's path (8.7 ps), so the stage aims 2 ps over the flow's hold margin,
 # which takes 27 buffers.
 set eco_hold_margin 12
+
+# Grade variables. These values are the 1.0625 GHz grade's, release 2.0's.
+# A grade that changes a setting does so in flow/grade_GRADE.tcl, read here
+# for the grade that FLOW_GRADE names, and in no other file.
+if {[info exists ::env(FLOW_GRADE)]} {
+    set grade_settings [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+    if {[file exists $grade_settings]} {
+        source $grade_settings
+    }
+}

@@ -3,7 +3,7 @@
 POWER := $(BUILD)/power
 POWER_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 POWER_BENCH := $(POWER)/bench/Vchiusi_ldpc_tb
-POWER_WORKLOAD := +case=workload +figure +period_ns=0.941176
+POWER_WORKLOAD := +case=workload +figure +period_ns=$(GRADE_PERIOD_NS)
 POWER_SIGNOFF ?= $(BUILD)/signoff/chiusi_ldpc
 POWER_NETLIST ?= $(FLOW)/final.v
 POWER_OUT ?= $(POWER)/$(notdir $(POWER_SIGNOFF))
