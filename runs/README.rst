@@ -86,7 +86,7 @@ hold at FF), the others the flow's own on extracted wires at SS and FF. Run
 layout timed on extracted wires, run 05 gives each SRAM clock pin a buffer
 of its own, run 06 adds the wider M8 and M9 mesh and the denser M7, and run
 07 the denser SRAM straps and the moved bump grid. Their records are
-02-clock-tree.rst, 03-route-eco.rst, 04-power-grid.rst and 05-signoff.rst.
+*Run 02: clock tree for the clock-pin slew limit*, *Run 03: routing, the notch pins and the routed ECO*, *Run 04: power grid and bump sites for static IR drop* and *Run 05: whole sign-off on the routed layout*.
 
 Run 08 is sign-off run again on run 07's layout with ``--record``, which
 wrote ``runs/signoff.csv``. Its figures equal run 07's; its verdict was FAIL
@@ -96,23 +96,23 @@ register file's wire rule.
 
 Runs 09 to 16 gate the SRAM clocks and move the SRAM clock gates and their
 buffers until every clock pin is within 60 ps at SS (record
-06-sram-clock-gates.rst); run 16 is the first whole sign-off after the
+*Runs 09 to 16: SRAM clock gates, and the register file's own scan chains*); run 16 is the first whole sign-off after the
 change, which failed only the run record. Run 12 spreads the placement at a
-density of 0.52 (07-placement-density.rst). Run 17 tightens the register
+density of 0.52 (record *Run 12: spreading the placement over the whole L*). Run 17 tightens the register
 file's placement bound to 400 ps and is the layout that the committed
 scripts give. Run 18 builds the hand-off views of run 07's database and
-reads them back (08-views.rst), so its figures are run 07's. Run 19 takes the M7 straps back to 21.6 um,
+reads them back (record *Runs 18 and 25: hand-off views and their read-back*), so its figures are run 07's. Run 19 takes the M7 straps back to 21.6 um,
 and runs 20 to 23 move the assumed bump map over run 17's layout, whose
-figures they repeat (09-grid-and-bumps.rst). For runs 09 to 15 the ECO's figures are the flow's
+figures they repeat (record *Runs 19 to 23: the power grid and the bump map after the SRAM clock gates*). For runs 09 to 15 the ECO's figures are the flow's
 own at SS and FF; the later stages' logs of runs 10, 11 and 13 to 15 were
 overwritten by the next run, so their overflow, markers and area were not
 kept. Runs 12, 16, 17 and 19 left the same 186 router markers at the notch
 pins, and sign-off's routing check found none on run 16.
 
 Run 24 is the release run, ``make signoff`` from a clean checkout of commit
-4dfb5d6 (10-release.rst). Run 25 reads its views back (08-views.rst), and
+4dfb5d6 (record *Run 24: release 1.0, make signoff from a clean checkout*). Run 25 reads its views back (record *Runs 18 and 25: hand-off views and their read-back*), and
 run 26 is the sign-off command's release run on the same layout in the
-working checkout at commit 91b7f49, whose design files are 4dfb5d6's. Runs 27 to 30 and 33 add the spare cells (11-spare-cells.rst): run 27
+working checkout at commit 91b7f49, whose design files are 4dfb5d6's. Runs 27 to 30 and 33 add the spare cells (record *Runs 27 to 30 and 33: spare cells*): run 27
 with the 400 ps bound, whose trial sign-off was stopped after 21 checks,
 run 28 with no spares in the register-file fence, run 29 with the 370 ps
 bound, and run 30, the committed scripts, whose layout equals run 29's and
@@ -120,20 +120,20 @@ whose whole sign-off, under a configuration of another name, failed only the
 run record. Run 33 took the ``dont_touch`` mark to the spare flip-flops
 through the clock-tree stage. Run 31 reads release 1.0's views back with
 the new constraints, and run 32 reads run 30's views back against its
-sign-off (12-view-constraints.rst). Runs 27 to 29 give the router's figures
+sign-off (record *Runs 31 and 32: port constraints and wires of the views*). Runs 27 to 29 give the router's figures
 after the ECO; runs 30 and 32 give sign-off's. Run 34 is release 1.1, ``make signoff`` from a clean checkout of commit
 f7567e5, run 35 the sign-off command's release run on its layout, and run
-36 reads its views back (13-release-1.1.rst). Runs 37 to 44 are release
+36 reads its views back (record *Runs 34 to 36: release 1.1*). Runs 37 to 44 are release
 1.2, the first metal-only change, on run 34's layout rebuilt with its
 digests. Run 37 is the change's stage tried four ways and run 38 a trial
-sign-off of the committed way (14-metal-only-change-1.rst). Run 39 is the
+sign-off of the committed way (record *Runs 37 and 38: metal-only change 1 on the layout*). Run 39 is the
 change's whole sign-off with ``--record``, which wrote its rows into
 ``runs/signoff.csv``. Run 40 was a sign-off of the base started by mistake
 (``make -n signoff`` runs the recipe, whose lines call make) and stopped
 after its gate-level simulation; it decided nothing. Run 41 is ``make
 signoff`` from a clean checkout of commit e6b232f, runs 42 and 43 the sign-off
 command's release runs of the base and the change, and run 44 reads the
-change's views back (15-release-1.2.rst). Rows 38, 39, 41, 43 and 44 are the
+change's views back (record *Runs 39 to 44: release 1.2*). Rows 38, 39, 41, 43 and 44 are the
 change's layout (``chiusi_ldpc_eco1``), with no global route of their own,
 so no overflow; row 42 is the base's. ``eco1-change.png`` was drawn by
 release 1.2's ``make eco1-picture`` from the change's final DEF, the same in
@@ -143,13 +143,13 @@ runs 39 and 41, and scaled to 800 pixels wide with ImageMagick's
 Runs 45 to 62 are release 2.0. Run 45 is the whole sign-off of release 1.2's
 function built as a base with 1.1's flow, which gave the first steady-state
 power. Runs 46 to 48 add the power changes one at a time, with sign-off's
-power, timing and clock checks alone (19-power.rst). Run 49 is the
-clock-tree attempts on run 45's placement (17-clock-tree.rst), run 50 the
+power, timing and clock checks alone (record *Power of release 2.0*). Run 49 is the
+clock-tree attempts on run 45's placement (record *Clock tree of release 2.0: the tree kept as built*), run 50 the
 ECO stage's extraction and sizing on run 45's routed database
-(18-extraction-and-sizing.rst), and run 51 sign-off's power and drop at the
-bump map's worst shifts on release 1.1's layout (16-drop-at-bump-offsets.rst);
+(record *Extraction and sizing in the ECO stage*), and run 51 sign-off's power and drop at the
+bump map's worst shifts on release 1.1's layout (record *Static drop at the worst shifts of the bump map*);
 each of those three is several runs in worktrees of their own, and their
-rows give the kept one. Runs 52 to 62 are in 20-release-2.0.rst: run 52 the
+rows give the kept one. Runs 52 to 62 are in the record *Runs 52 to 62: release 2.0*: run 52 the
 whole flow with every change, run 53 a tighter placement bound, run 54 a
 whole sign-off with ``--record`` of run 52's layout, runs 55 to 57 a
 clean-checkout ``make signoff``, a release run and a read-back that were

@@ -8,8 +8,13 @@ cd "$(dirname "$0")/.."
 mutants=on
 coverage=on
 
+# The 1.0625 GHz grade, chiusi_ldpc, and the 1.125 GHz grade, which builds
+# in a folder of its own
 config=signoff/chiusi_ldpc.toml
 placed_def=build/flow/2_3_place.def
+grade=chiusi_ldpc_1125
+grade_config=signoff/$grade.toml
+grade_placed_def=build/$grade/flow/2_3_place.def
 
 # A fresh clone has no build folder
 if [ ! -d build ]; then
@@ -69,6 +74,9 @@ checks=lock,design,bench
 [ "$mutants" = on ] && checks=$checks,mutants
 [ "$coverage" = on ] && checks=$checks,coverage
 step signoff 40m signoff run "$config" --only "$checks"
+# The other grade shares the RTL and the bench, whose mutants and coverage
+# the first step judges
+step signoff-$grade 20m signoff run "$grade_config" --only lock,design,bench --out "build/signoff/$grade"
 
 # Flow through global placement, the equivalence of its netlists to the RTL,
 # the early sign-off, the floorplan, scan and target checks, and each of
@@ -83,6 +91,13 @@ else
     skipped early "the flow failed"
     skipped targets "the flow failed"
     skipped check-tests "the flow failed"
+fi
+
+# The other grade through global placement, and its early sign-off
+if step flow-$grade 50m make GRADE=$grade place; then
+    step early-$grade 15m signoff run "$grade_config" --early "$grade_placed_def" --out "build/signoff/$grade-early"
+else
+    skipped early-$grade "the flow failed"
 fi
 
 echo "$passed passed, $failed failed"
