@@ -53,7 +53,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(GRADE_SETTINGS)
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route eco gds final views signoff eq equiv check pictures test FORCE
+.PHONY: all synth floorplan place cts route eco trim gds final views signoff eq equiv check pictures test FORCE
 all: place eq pictures check
 
 # A stage is redone when the content of one of its inputs changes. Each stamp
@@ -92,7 +92,7 @@ $(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sha
 # placement, repair and legal places
 place: $(FLOW)/2_3_place.odb
 
-$(FLOW)/place.sha: $(FLOW)/1_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+$(FLOW)/place.sha: $(FLOW)/1_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_restitch.tcl \
 		flow/report.tcl FORCE
 	$(stamp)
 
@@ -142,7 +142,7 @@ $(FLOW)/eco.sha: $(FLOW)/4_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl 
 		flow/report.tcl FORCE
 	$(stamp)
 
-$(FLOW)/5_eco.odb: $(FLOW)/eco.sha $(FLOW)/4_route_SS.spef $(FLOW)/4_route_FF.spef
+$(FLOW)/5_eco.odb $(FLOW)/5_eco_SS.spef $(FLOW)/5_eco_FF.spef &: $(FLOW)/eco.sha $(FLOW)/4_route_SS.spef $(FLOW)/4_route_FF.spef
 	env $(LAYOUT_ENV) ECO_REPORT_STAGE=4_route ECO_REPORT_NAME=eco_before $(PNR) flow/eco_report.tcl \
 		> $(FLOW)/logs/5_eco_before.log 2>&1
 	env $(LAYOUT_ENV) $(PNR) flow/eco.tcl > $(FLOW)/logs/5_eco.log 2>&1
@@ -150,16 +150,27 @@ $(FLOW)/5_eco.odb: $(FLOW)/eco.sha $(FLOW)/4_route_SS.spef $(FLOW)/4_route_FF.sp
 	env $(LAYOUT_ENV) ECO_REPORT_STAGE=5_eco ECO_REPORT_NAME=eco $(PNR) flow/eco_report.tcl \
 		> $(FLOW)/logs/5_eco_report.log 2>&1
 
+# Clock trim on the ECO stage's database and extraction: threshold flavours
+# of the clock cells at the latest and earliest registers, no wire changed.
+# A grade without a trim keeps the ECO stage's database.
+trim: $(FLOW)/6_trim.odb
+
+$(FLOW)/trim.sha: $(FLOW)/5_eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/clock_trim.tcl flow/report.tcl FORCE
+	$(stamp)
+
+$(FLOW)/6_trim.odb $(FLOW)/6_trim.def $(FLOW)/6_trim.v &: $(FLOW)/trim.sha $(FLOW)/5_eco_SS.spef $(FLOW)/5_eco_FF.spef
+	env $(LAYOUT_ENV) $(PNR) flow/clock_trim.tcl > $(FLOW)/logs/6_trim.log 2>&1
+
 # Final database, netlist and GDS. The GDS is streamed by KLayout from the
 # final DEF with the platform's layer map, each cell's layout placed as an
 # instance. The fakeregfile macros have no layout and stay empty cells.
 final: $(FLOW)/final.def
 gds: $(FLOW)/final.gds
 
-$(FLOW)/final.def $(FLOW)/final.odb $(FLOW)/final.v &: $(FLOW)/5_eco.odb
-	cp $(FLOW)/5_eco.odb $(FLOW)/final.odb
-	cp $(FLOW)/5_eco.def $(FLOW)/final.def
-	cp $(FLOW)/5_eco.v $(FLOW)/final.v
+$(FLOW)/final.def $(FLOW)/final.odb $(FLOW)/final.v &: $(FLOW)/6_trim.odb
+	cp $(FLOW)/6_trim.odb $(FLOW)/final.odb
+	cp $(FLOW)/6_trim.def $(FLOW)/final.def
+	cp $(FLOW)/6_trim.v $(FLOW)/final.v
 
 PYTHON_EXE ?= python3
 GDS_ALLOW_EMPTY := fakeregfile_.*

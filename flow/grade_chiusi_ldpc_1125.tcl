@@ -5,3 +5,15 @@
 
 # No cell is downsized while setup fails after the ECO stage's repair
 set sizing_needs_setup 1
+
+# The register file's wire rule counts an entry's output net whole, scan
+# links included. Run 65's longest path (63.19 um) was the last entry of a
+# chain driving the scan output buffer at the west edge, and the next
+# (58.55 um) a link across the fence after the timing-driven placement.
+set rf_scan_out_in_fence 1
+set rf_scan_restitch 1
+
+# Run 65's register clock spread was 44.5 ps at SS: the register file's
+# entries came latest and a few check-node gates earliest. The clock trim
+# steps the flavours of their clock drivers on the routed database.
+set clock_trim_spread 34

@@ -39,8 +39,18 @@ write_db $results/2_1_stitched.odb
 write_def $results/2_1_stitched.def
 
 # Each port behind a buffer, then the placement for timing. The pins stand
-# where the floorplan put them.
+# where the floorplan put them. A grade with rf_scan_out_in_fence puts the
+# register-file chains' scan output buffers into the fence, so that each
+# chain's last entry drives a net inside it.
 buffer_ports
+if {$rf_scan_out_in_fence} {
+    set fence_group [$block findGroup $rf_fence_name]
+    for {set chain 0} {$chain < $rf_chains} {incr chain} {
+        foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { $fence_group addInst [$iterm getInst] }
+        }
+    }
+}
 
 # The register file's 60 um rule is a wire length, which timing alone does not
 # hold, so placement gets a tight bound on the paths from the entries to the
@@ -63,6 +73,9 @@ repair_design
 join_fence
 detailed_placement
 check_placement
+if {$rf_scan_restitch} {
+    source $flow_dir/scan_restitch.tcl
+}
 write_db $results/2_3_place.odb
 write_def $results/2_3_place.def
 write_verilog -remove_cells $physical_cells $results/2_3_place.v

@@ -67,6 +67,11 @@ set scan_chains 32
 set scan_chain_limit 350
 set scan_cell SDFHx1_ASAP7_75t
 set scan_enable_port scan_en
+# Whether the register-file chains' scan output buffers join the fence, and
+# whether those chains are stitched again on the legal placement. Release
+# 2.0 did neither.
+set rf_scan_out_in_fence 0
+set rf_scan_restitch 0
 
 # Placement and repair
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx* SDFL*}
@@ -127,6 +132,12 @@ set sizing_needs_setup 0
 # input's path (8.7 ps), so the stage aims 2 ps over the flow's hold margin,
 # which takes 27 buffers.
 set eco_hold_margin 12
+
+# Clock trim on the routed database (flow/clock_trim.tcl): the aim for the
+# registers' late clock spread at SS in ps, 0 for no trim as in release 2.0,
+# and the most cells that change flavour
+set clock_trim_spread 0
+set clock_trim_rounds 100
 
 # Grade variables. These values are the 1.0625 GHz grade's, release 2.0's.
 # A grade that changes a setting does so in flow/grade_GRADE.tcl, read here
