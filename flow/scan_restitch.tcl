@@ -39,11 +39,13 @@ set rf_length [llength [dict get $old_chains 0]]
 set new_orders [banded_chains $rf_flops $rf_chain_count $rf_length]
 set link_nets {}
 
+# Every old link is taken up before any new one is made, since a flip-flop
+# may move to another chain
+set heads {}
+set tails {}
 for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
     set old [dict get $old_chains $chain]
-    set first [$block findInst [lindex $old 0]]
-    set last [$block findInst [lindex $old end]]
-    set head [[$first findITerm SI] getNet]
+    set head [[[$block findInst [lindex $old 0]] findITerm SI] getNet]
     # The scan output's buffer, wherever repair left it on the last link
     set tail ""
     foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
@@ -52,21 +54,28 @@ for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
     if {$head eq "NULL" || $tail eq ""} {
         error "scan restitch: chain $chain has no scan input net or no scan output buffer"
     }
-    foreach name $old {
+    lappend heads $head
+    lappend tails $tail
+}
+for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
+    foreach name [dict get $old_chains $chain] {
         set iterm [[$block findInst $name] findITerm SI]
         lappend link_nets [[$iterm getNet] getName]
         $iterm disconnect
     }
+    set tail [lindex $tails $chain]
     lappend link_nets [[$tail getNet] getName]
     $tail disconnect
-    set previous $head
+}
+for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
+    set previous [lindex $heads $chain]
     set position 0
     foreach inst [lindex $new_orders $chain] {
         [$inst findITerm SI] connect $previous
         set previous [net_of [$inst findITerm QN] "scan_chain_${chain}_$position"]
         incr position
     }
-    $tail connect $previous
+    [lindex $tails $chain] connect $previous
 }
 
 # Buffers and inverters that repair put on the old links and that now drive
@@ -92,6 +101,23 @@ while {[llength $link_nets]} {
         incr removed_buffers
     }
     set link_nets $next
+}
+
+# Each new chain, link by link, from its scan input to its scan output
+for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
+    set previous [lindex $heads $chain]
+    foreach inst [lindex $new_orders $chain] {
+        if {[[$inst findITerm SI] getNet] ne $previous} {
+            error "scan restitch: chain $chain is broken at [$inst getName]"
+        }
+        set previous [[$inst findITerm QN] getNet]
+    }
+    if {[[lindex $tails $chain] getNet] ne $previous} {
+        error "scan restitch: chain $chain does not reach its scan output buffer"
+    }
+    if {[llength [$previous getITerms]] < 2} {
+        error "scan restitch: chain $chain's scan output buffer was removed"
+    }
 }
 
 # The stitch list with the new register-file chains
