@@ -6,8 +6,8 @@ readers who had no part in it, together with the requirements. They worked
 concrete cases through it and reported only faults that they could show.
 Rows R1 to R13 are their findings, and the plan was corrected for each one
 that has a fix. Rows S1 to S3 are cases that a second reading of the plan
-found, and which the specification now settles. Rows G1 to G4 come from a
-reading of the changed sections (Memories, Power grid, Scan, Resets, and
+found, and which the specification now settles. Rows C1 to C4 (named G1
+to G4 before release 2.1) come from a reading of the changed sections (Memories, Power grid, Scan, Resets, and
 Clocks, modes and gating) when the SRAM clocks were gated after RTL freeze,
 given only the requirements and those sections. Rows E1 to E5 come from one
 reading of the plan's section on the first metal-only change, with the
@@ -20,7 +20,10 @@ limits and the project as released in 1.2. Rows W1 to W7 come from one
 reading of the specification's section Power, with the requirements, before
 its RTL was written. That reading also worked a slot's valid bit changing in
 the read's cycle, an eviction and an arrival in one cycle, reset and the
-enable paths' timing, and found them sound.
+enable paths' timing, and found them sound. Rows G1 to G7 come from one
+reading of the plan for release 2.1, the 1.125 GHz grade, with the
+requirements, the plan, the grade's locked limits and the project as
+released in 2.0.
 
 The last column names the bench runs, by their leading plusargs, and the RTL
 assertions that cover a row, and the runs records in ``runs/`` where a
@@ -220,7 +223,7 @@ them pass on commit 6c8a175.
      - Bench runs with long output holds, ``case=workload,out_ready=long``
        and ``case=stalls,out_ready=long``. RTL assertion
        ``no_push_when_full``.
-   * - G1
+   * - C1
      - The RTL's gate is the kit's smallest, ``ICGx1``. Into a macro clock
        pin of 25 fF its output slew is about 371 ps at SS, over the macro
        pin's 227 ps limit and off the macro's tables, and the platform keeps
@@ -232,7 +235,7 @@ them pass on commit 6c8a175.
        (run 09).
      - The flow's clock-pin report at SS on run 16: macro clock pins at 29
        to 50 ps, and no clock pin over 60 ps.
-   * - G2
+   * - C2
      - Each macro's clock now comes one gate delay after the registers'
        (``ICGx1``: 190 ps at SS, 81 ps at FF). That shortens every SRAM read
        path at SS and adds about 85 ps of hold need at each of the 860 macro
@@ -243,7 +246,7 @@ them pass on commit 6c8a175.
        of the register tree, so the macro sees about the registers' arrival.
      - Run 16: macro clocks 43 ps before to 53 ps after the registers' mean
        arrival at SS, with setup and hold met at SS and FF in sign-off.
-   * - G3
+   * - C3
      - Sign-off takes 1.5 mW for each SRAM, so the drop at the macros falls
        only by the macros' own clock power, which depends on how often each
        enable is high. Without the measured duty the change is not shown to
@@ -252,7 +255,7 @@ them pass on commit 6c8a175.
      - The power and drop of each macro are reported from sign-off before
        and after the change, with the enables' duty in the workload.
      - Runs record on the SRAM clock gates (runs 07 and 16).
-   * - G4
+   * - C4
      - In scan shift, ``scan_en`` opens both gates, and the chain pattern
        can raise both enables on one address, which fires the wrappers'
        collision assertion in an RTL simulation of shift.
@@ -457,3 +460,76 @@ them pass on commit 6c8a175.
        item.
      - The flow's clock report and sign-off's port-skew items in the release
        run.
+   * - G1
+     - The plan gave the grade 10.5 pJ of energy headroom. Run 59's 46.16 mW
+       holds 10.27 mW that does not scale with the clock, so 2.0's cells at
+       1.125 GHz draw about 48.3 mW against the 49.2 mW goal, which binds
+       before the energy goal, and only about 0.9 mW is left. SLVT up to the
+       35% limit would take 1.1 mW alone.
+     - serious
+     - The specification states the budget (section The 1.125 GHz grade),
+       each lever is priced in the window, and SLVT is used on failing paths
+       only.
+     - The grade's power and energy goals in sign-off (runs 65, 67 and 70);
+       the record of release 2.1 with each lever's gain and cost.
+   * - G2
+     - The first levers were placement bounds and gate placement, which in
+       2.0 gave 70.88 um of register-file wire at 350 ps (run 53) and 48 ps
+       of spread with the gates at their registers' centre (record
+       *Clock tree of release 2.0: the tree kept as built*).
+     - serious
+     - Sizing and logic on the failing paths first; the tree and the 370 ps
+       bound stay as 2.0 built them. The clock-spread and register-file wire
+       checks run after every lever.
+     - ``make clock-spread`` and the register-file wire check on every
+       layout of the grade (runs 65, 66 and 70).
+   * - G3
+     - One shared flow and set of constraints carry the grade's changes into
+       the 1.0625 GHz build; port delays by a 40% and 50% rule would give
+       377 and 471 ps there, that grade's margins are smaller than one
+       layout's spread, and a blanket pending row would let its misses end
+       as SIGNOFF OPEN.
+     - serious
+     - Every setting that 2.1 adds is a grade variable whose value in
+       ``flow/settings.tcl`` is 2.0's, each grade gives its period and port
+       delays as numbers in its own constraints file, and make stops the
+       1.0625 GHz grade unless its final DEF and netlist have run 58's
+       digests. The locked pending list allows ``chiusi_ldpc_1125:*`` and
+       the open drop at any bump shift, and nothing else.
+     - ``make digest-check``, seen to fail on a DEF with one comment line
+       added (run 64), and equal in runs 64 and 70; sign-off's lock check.
+   * - G4
+     - Staging four store words and five message words until the decision
+       takes 1,536 flops, over the 11,200 that 32 chains of 350 allow.
+     - serious if taken
+     - Only the five message words may be staged (640 flops), as an RTL
+       change under the freeze rule. No RTL change was needed: the grade is
+       built from 2.0's frozen RTL.
+     - Sign-off's flop count and the scan simulation of 10,244 flops in 32
+       chains of at most 321 (run 70).
+   * - G5
+     - No layout of 2.0's design had been timed before downsizing, run 58
+       reads about -41 ps at 888.889 ps, and the plan gave the SRAMs a 10%
+       late derate where the constraints use 40%.
+     - minor
+     - Run 58's routed layout is timed at 888.889 ps on sign-off's
+       extraction and its failing paths sorted by group; the plan's derate
+       is corrected.
+     - Run 63 (``flow/path_groups.tcl``): 21 failing endpoints, worst
+       -41.0 ps at an SRAM write mask.
+   * - G6
+     - The limits' comments called the port delays 40% and 50% of the
+       period; 2.0's shares are 39.95% and 49.94%, and 50% of 888.889 ps is
+       444.4 ps.
+     - minor
+     - The delays are 2.0's scaled by the clock (355.1 and 443.9 ps),
+       rounded up to 356 and 444 ps, as the specification derives them.
+     - Sign-off's port budget items for ``chiusi_ldpc_1125`` (run 70).
+   * - G7
+     - The plan said the grade spends no more energy on a decoded bit,
+       although the fixed SRAM allowance and the leakage fall by about
+       17 pJ a position at the shorter period.
+     - minor
+     - The specification says that the switching energy can rise by about
+       2% within both goals.
+     - None needed.

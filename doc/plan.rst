@@ -5,7 +5,9 @@ Chiusi-LDPC is a window decoder for a terminated spatially coupled LDPC code.
 It sits in a short-reach optical DSP, which holds 72 copies fed frame by frame
 by a frame distributor in this block's notch. The block is one flat level,
 ``chiusi_ldpc``, on ASAP7 at 1.0625 GHz (941.176 ps), planned at about 50,000
-placed cells and six SRAM macros. This document is the specification. The
+placed cells and six SRAM macros. Release 2.1 adds a grade of the same block
+at 1.125 GHz (888.889 ps), ``chiusi_ldpc_1125`` (section The 1.125 GHz
+grade). This document is the specification. The
 ports and handshakes are in the interface specification, and the Python
 reference model follows this document bit for bit.
 
@@ -630,7 +632,8 @@ default configuration.
 Clocks, modes and gating
 ------------------------
 
-There is one clock, ``clk``. Mode ``func`` runs it at 941.176 ps and mode
+There is one clock, ``clk``. Mode ``func`` runs it at 941.176 ps (888.889 ps
+in the 1.125 GHz grade, section The 1.125 GHz grade) and mode
 ``shift`` at 10 ns with ``scan_en`` at 1. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps in both, and timing takes 5% OCV on cells and nets. The SRAMs
 have a typical view only, so the constraints derate them by 10% early and 40%
@@ -850,6 +853,113 @@ position (run 59), against 49.69 mW and 1,491 pJ for release 1.2's function.
 The SRAMs' own power fell by 2.36 mW, the clock gates' by 0.64 mW, the
 tree's by 0.14 mW and the combinational logic's by 0.37 mW. Record 19 gives
 the table by group and by unit.
+
+The 1.125 GHz grade
+-------------------
+
+Release 2.1 adds a second grade of the same block for the DSP's 112.5 Gb/s
+lanes, where the decoder runs at a hundredth of the lane rate, 1.125 GHz.
+It is hardened from 2.0's frozen RTL (commit 4d7bc1c) in the same outline
+with the same pins, so that the chip can take either grade's abstract into
+the same slot. The 1.0625 GHz grade stays a product and is built from the
+same sources, unchanged.
+
+Names. The grade is signed off as ``chiusi_ldpc_1125``
+(``signoff/chiusi_ldpc_1125.toml``, with the limits
+``signoff/chiusi_ldpc_1125.limits.toml`` and the design file
+``design_1125.json``, whose clock has a period of 0.888889 ns). The top,
+the clock, the modes and the port prefixes are those of ``chiusi_ldpc``:
+``chiusi_ldpc``, ``clk``, ``func`` and ``shift``, ``in_``, ``out_`` and
+``scan_``. The 1.0625 GHz grade keeps the name ``chiusi_ldpc`` and its
+limits. In make both are values of ``GRADE``.
+
+Period and port delays. Mode ``func`` runs ``clk`` at 888.889 ps, with
+28 ps of setup and 8 ps of hold uncertainty as before, since the jitter
+does not change with the rate, and the same derates: 5% OCV, and 10% early
+and 40% late on the SRAMs' typical views. Scan shift stays at 10 ns. The
+frame distributor and the RS decoder move to the same clock, and the chip
+divides each cycle between the blocks in the same shares, so the port
+budgets are the 1.0625 GHz grade's scaled by the clock: 376 ps x 888.889 /
+941.176 = 355.1 ps on the inputs and 470 ps x 888.889 / 941.176 = 443.9 ps
+on the outputs, rounded up to 356 and 444 ps. ``rst_n`` is bounded to one
+period, 888.889 ps.
+
+=====================  ====================  =====================
+                       ``chiusi_ldpc``       ``chiusi_ldpc_1125``
+=====================  ====================  =====================
+clock, mode ``func``   941.176 ps            888.889 ps
+input budget           376 ps                356 ps
+output budget          470 ps                444 ps
+``rst_n`` bound        941.176 ps            888.889 ps
+power, steady state    46.5 mW at most       49.2 mW at most
+energy a position      1,396 pJ at most      1,396 pJ at most
+=====================  ====================  =====================
+
+Power budget. Power in the same steady-state window of the sustained
+workload is at most 49.2 mW, which is 46.5 mW scaled by the clock
+(49.24 mW), and energy a decoded position is at most 1,396 pJ as in 2.0.
+Of the two, power binds first: 49.2 mW is 1,394.7 pJ at 31.89 cycles a
+position. Release 2.0's 46.16 mW (run 59) holds 10.27 mW that does not
+scale with the clock, 9.0 mW of SRAM allowance and 1.27 mW of leakage. The
+rest, 35.89 mW, scales to 38.0 mW, so 2.0's cells at the new clock draw
+about 48.3 mW and leave about 0.9 mW for closure. Leakage and the SRAM
+allowance cost less a position at the shorter period, so the grade's
+switching energy can rise by about 2% within both goals. SLVT is used on
+failing paths only.
+
+Shared and own. One RTL, one set of constraints and one flow serve both
+grades. The functional constraints are in ``constraints/func_body.sdc``,
+and each grade's own file (``constraints/chiusi_ldpc.sdc``,
+``constraints/chiusi_ldpc_1125.sdc``) sets its period and port budgets as
+numbers and then reads it. Shift, the derates, the drivers and the loads
+are common to both. The sign-off configurations share
+``signoff/chiusi_ldpc.shared.toml`` (macro models, the extra bench,
+inserted scan ports, resets and the bump map's feed points). The outline,
+the pins (``flow/edge_pins.tsv``), the grid, the fence, the spare cells,
+the register file's 370 ps placement bound and the clock tree's settings
+are the same. Every flow setting that 2.1 adds or changes is a grade
+variable in ``flow/settings.tcl``, whose value there is 2.0's; the 1.125 GHz
+grade's own values stand in ``flow/grade_chiusi_ldpc_1125.tcl``:
+
+* ``sizing_needs_setup`` 1: the ECO stage downsizes no cell while setup
+  fails after its repair.
+* ``rf_scan_out_in_fence`` 1: the scan output buffers of the register-file
+  chains join the fence, so that a chain's last entry drives a net inside
+  it. In the grade's first layout (run 65) one entry drove the buffer at the
+  west edge, and the register file's wire rule, which counts an entry's
+  output net whole, read 63.19 um there.
+* ``rf_scan_restitch`` 1: the register-file chains are stitched again on
+  the legal placement, in bands and with the same scan inputs and outputs,
+  so that no link runs across the fence after the timing-driven placement
+  (58.55 um in run 65).
+* ``clock_trim_spread`` 34: after the ECO stage, the clock cells that drive
+  the latest and the earliest registers step in threshold flavour, one
+  cell at a time on the ECO stage's extraction, until the registers' late
+  arrivals at SS lie within 34 ps. A flavour has the same footprint and
+  pins in every threshold, so no wire changes. Run 65's spread was 44.5 ps.
+  A change stands only if hold keeps the flow's 10 ps margin.
+
+How each is built. ``make GRADE=chiusi_ldpc`` (the default) builds the
+1.0625 GHz grade in ``build/``, and ``make GRADE=chiusi_ldpc_1125`` builds
+the other in ``build/chiusi_ldpc_1125/``, each from synthesis at its own
+period. Until an RTL change rebuilds both, make stops the 1.0625 GHz grade's
+GDS, views and sign-off unless its final DEF and netlist have run 58's
+SHA-256 digests (``make digest-check``). ``make signoff`` builds and signs off
+both grades, one after the other, and runs the project's checks on each.
+An RTL change would have to stay bit-exact and cycle for cycle at the ports,
+rebuild both grades, and keep the flop limit (32 chains of 350).
+
+Timing of the grade. Run 58's routed layout, timed at 888.889 ps on
+sign-off's SS extraction (run 63, ``flow/path_groups.tcl``), has 21 failing
+setup endpoints, worst -41.0 ps and -500.4 ps in all: ten SRAM write-mask
+pins of ``u_post_store.g_macro[1]`` behind ``u_ctrl.ev_en``, worst -41.0 ps,
+and eleven of the check-node units' minimum search, worst -13.2 ps. No
+clock-gate enable and no register-file read through the shifters fails.
+2.0's ECO stage had downsized no cell there: it started at +8.4 ps on its
+extraction, under the 15 ps sizing margin. Synthesized at 888.889 ps, the
+grade's netlist has 38,861 cells against 39,222 and about the same area,
+and its layout meets setup with no lever beyond those above: the record
+of release 2.1 gives the paths by group before and after.
 
 Metal-only changes
 ------------------
