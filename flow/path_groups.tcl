@@ -2,7 +2,8 @@
 # sorted by the groups of the 1.125 GHz grade's plan: SRAM pins, clock-gate
 # enables, the register-file reads through the shifters, the check-node
 # units' minimum search, and the rest. Reads PATHS_DEF, PATHS_SPEF (a SPEF of
-# that DEF at SS), FLOW_SDC and PATHS_OUT (a folder) from the environment.
+# that DEF at SS), FLOW_SDC and PATHS_OUT (a folder) from the environment,
+# and PATHS_SLACK_MAX (ps, 0 by default), under which a path is listed.
 # Run in openroad: openroad -no_init -exit flow/path_groups.tcl
 
 set flow_dir [file dirname [info script]]
@@ -55,10 +56,11 @@ proc path_group {path} {
     return other
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+set slack_max [expr {[info exists ::env(PATHS_SLACK_MAX)] ? $::env(PATHS_SLACK_MAX) : 0.0}]
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max]
 set totals [dict create]
 set worst [dict create]
-set file [open $out/failing_setup.tsv w]
+set file [open $out/setup_paths.tsv w]
 puts $file "group\tslack_ps\tstartpoint\tendpoint"
 foreach path $paths {
     set group [path_group $path]
@@ -77,14 +79,15 @@ set summary [open $out/summary.txt w]
 set total_tns [total_negative_slack -max]
 set wns [worst_negative_slack -max]
 puts $summary [format "layout %s, constraints %s" [file tail $::env(PATHS_DEF)] [file tail $::env(FLOW_SDC)]]
-puts $summary [format "failing setup endpoints %d, worst %.1f ps, total negative slack %.1f ps" [llength $paths] $wns $total_tns]
+puts $summary [format "setup endpoints under %.1f ps of slack %d, worst negative %.1f ps, total negative slack %.1f ps" \
+    $slack_max [llength $paths] $wns $total_tns]
 foreach group {sram clock_gate rf_read min_search rf_other other} {
     if {![dict exists $totals $group]} {
-        puts $summary [format "%-11s 0 failing" $group]
+        puts $summary [format "%-11s 0 listed" $group]
         continue
     }
     lassign [dict get $worst $group] slack start end
-    puts $summary [format "%-11s %5d failing, worst %.1f ps: %s -> %s" $group [dict get $totals $group] $slack $start $end]
+    puts $summary [format "%-11s %5d listed, worst %.1f ps: %s -> %s" $group [dict get $totals $group] $slack $start $end]
 }
 close $summary
 
