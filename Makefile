@@ -139,7 +139,7 @@ $(FLOW)/4_route_SS.spef $(FLOW)/4_route_FF.spef &: $(FLOW)/eco_spef.sha
 	$(call extract_spef,$(FLOW)/4_route.def,$(FLOW)/4_route)
 
 $(FLOW)/eco.sha: $(FLOW)/4_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl flow/eco_report.tcl flow/views_spef.tcl \
-		flow/report.tcl FORCE
+		flow/report.tcl tools/signoff_timing.tcl FORCE
 	$(stamp)
 
 $(FLOW)/5_eco.odb $(FLOW)/5_eco_SS.spef $(FLOW)/5_eco_FF.spef &: $(FLOW)/eco.sha $(FLOW)/4_route_SS.spef $(FLOW)/4_route_FF.spef
@@ -155,7 +155,7 @@ $(FLOW)/5_eco.odb $(FLOW)/5_eco_SS.spef $(FLOW)/5_eco_FF.spef &: $(FLOW)/eco.sha
 # A grade without a trim keeps the ECO stage's database.
 trim: $(FLOW)/6_trim.odb
 
-$(FLOW)/trim.sha: $(FLOW)/5_eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/clock_trim.tcl flow/report.tcl FORCE
+$(FLOW)/trim.sha: $(FLOW)/5_eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/clock_trim.tcl flow/report.tcl tools/signoff_timing.tcl FORCE
 	$(stamp)
 
 $(FLOW)/6_trim.odb $(FLOW)/6_trim.def $(FLOW)/6_trim.v &: $(FLOW)/trim.sha $(FLOW)/5_eco_SS.spef $(FLOW)/5_eco_FF.spef

@@ -32,6 +32,10 @@ source $platform_dir/setRC.tcl
 foreach corner $corners {
     read_spef -corner [lindex $corner 0] $results/5_eco_[lindex $corner 1].spef
 }
+# A grade with eco_timing_as_signoff times gates as sign-off does (tools/signoff_timing.tcl)
+if {$eco_timing_as_signoff} {
+    source [file join $flow_dir .. tools signoff_timing.tcl]
+}
 set block [ord::get_db_block]
 set slow [lindex $corners 0 0]
 

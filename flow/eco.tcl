@@ -23,6 +23,10 @@ set_dont_use $dont_use
 foreach corner $corners {
     read_spef -corner [lindex $corner 0] $results/4_route_[lindex $corner 1].spef
 }
+# A grade with eco_timing_as_signoff times gates as sign-off does (tools/signoff_timing.tcl)
+if {$eco_timing_as_signoff} {
+    source [file join $flow_dir .. tools signoff_timing.tcl]
+}
 
 # Each cell as it stands, with the nets on its pins, so that the nets of
 # changed cells and of cells on a merged or split net can be rerouted

@@ -18,6 +18,10 @@ source $platform_dir/setRC.tcl
 foreach corner $corners {
     read_spef -corner [lindex $corner 0] $results/${stage}_[lindex $corner 1].spef
 }
+# A grade with eco_timing_as_signoff times gates as sign-off does (tools/signoff_timing.tcl)
+if {$eco_timing_as_signoff} {
+    source [file join $flow_dir .. tools signoff_timing.tcl]
+}
 source $flow_dir/report.tcl
 
 report_stage $prefix

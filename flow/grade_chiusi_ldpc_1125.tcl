@@ -6,6 +6,11 @@
 # No cell is downsized while setup fails after the ECO stage's repair
 set sizing_needs_setup 1
 
+# The ECO stage decides on sign-off's timing: the router read 5.5 ps less
+# setup than sign-off on run 66's layout, since it times a gate's inputs on
+# one net as switching together
+set eco_timing_as_signoff 1
+
 # The register file's wire rule counts an entry's output net whole, scan
 # links included. Run 65's longest path (63.19 um) was the last entry of a
 # chain driving the scan output buffer at the west edge, and the next

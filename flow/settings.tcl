@@ -125,6 +125,10 @@ foreach flavour $flavours {
 # margin for the wires that are routed again.
 set recover_power_percent 100
 set sizing_setup_margin 15
+# Whether the ECO stage, its reports and the clock trim time gates as
+# sign-off does, each input of a gate on its own (tools/signoff_timing.tcl).
+# Release 2.0 kept the router's own timing.
+set eco_timing_as_signoff 0
 # Whether sizing waits for setup to pass after the repair. Release 2.0
 # sized in any case, and its setup passed before sizing.
 set sizing_needs_setup 0
