@@ -14,3 +14,18 @@ chiusi_ldpc,setup_slack_ns,0.011325
 chiusi_ldpc,synth_cells,39216
 chiusi_ldpc,timed_endpoints,54118
 chiusi_ldpc,wire_length_um,424696
+chiusi_ldpc_1125,bench_cycles_per_position,31.89
+chiusi_ldpc_1125,cell_area_um2,7816.6
+chiusi_ldpc_1125,core_area_um2,25685.7
+chiusi_ldpc_1125,die_area_um2,27119.2
+chiusi_ldpc_1125,energy_pj_per_position,1370.11
+chiusi_ldpc_1125,excepted_endpoints,8
+chiusi_ldpc_1125,exceptions,5
+chiusi_ldpc_1125,hold_slack_ns,0.010937
+chiusi_ldpc_1125,max_delays_ns,10.8889
+chiusi_ldpc_1125,period_ns,0.888889
+chiusi_ldpc_1125,power_mw,48.3342
+chiusi_ldpc_1125,setup_slack_ns,0.037621
+chiusi_ldpc_1125,synth_cells,38855
+chiusi_ldpc_1125,timed_endpoints,54118
+chiusi_ldpc_1125,wire_length_um,409904
