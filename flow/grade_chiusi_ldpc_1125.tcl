@@ -6,10 +6,12 @@
 # No cell is downsized while setup fails after the ECO stage's repair
 set sizing_needs_setup 1
 
-# The ECO stage decides on sign-off's timing: the router read 5.5 ps less
-# setup than sign-off on run 66's layout, since it times a gate's inputs on
-# one net as switching together
-set eco_timing_as_signoff 1
+# The router read 5.5 ps less setup than sign-off on run 66's layout, since
+# it times a gate's inputs on one net as switching together. With
+# eco_timing_as_signoff at 1 the ECO stage made the same netlist with other
+# detailed routes, whose hold at FF sign-off read 0.4 ps lower (run 69), and
+# release 2.1 was signed off on run 66's layout, so the grade keeps the
+# router's own timing here.
 
 # The register file's wire rule counts an entry's output net whole, scan
 # links included. Run 65's longest path (63.19 um) was the last entry of a
