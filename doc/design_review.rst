@@ -291,7 +291,7 @@ them pass on commit 6c8a175.
        change when the rebuilt base differs.
      - ``make base-check`` in ``make signoff`` (run 41) prints the digest
        comparison; with one digit of the recorded digest changed it stopped
-       the change (record 14).
+       the change (record *Runs 37 and 38: metal-only change 1 on the layout*).
    * - E3
      - The spare clock gate joins a leaf clock net up to 61 um away, and
        rerouting on a routed database moves neighbouring wires and clock
@@ -305,7 +305,7 @@ them pass on commit 6c8a175.
        gate of its own: the flag flop shares the beat counter's gate, whose
        enable is its own, and the first run rerouted the 13 touched nets
        alone.
-     - Runs 37 and 38 (record 14): 13 nets rerouted of 13 touched, shapes
+     - Runs 37 and 38 (record *Runs 37 and 38: metal-only change 1 on the layout*): 13 nets rerouted of 13 touched, shapes
        changed on V1 to V4 and M2 to M5 only, port skew 38.15 ps against
        38.16 ps, hold at FF +9.5 ps as before; sign-off's frozen check,
        goals, clocks and slack in runs 39 and 41.
@@ -339,7 +339,7 @@ them pass on commit 6c8a175.
        LEF equal to 1.1's.
      - Sign-off of ``chiusi_ldpc_eco1`` (record, bench, rtl, gatesim, slack;
        runs 39 and 41); the flag flop's hold at FF +45.6 ps and its clock
-       0.4 ps after ``beat[0]`` (record 14); ``make eco1-views-check``
+       0.4 ps after ``beat[0]`` (record *Runs 37 and 38: metal-only change 1 on the layout*); ``make eco1-views-check``
        (run 44).
    * - P1
      - The limits named the workload by its run name and left the power
@@ -365,7 +365,7 @@ them pass on commit 6c8a175.
        at each, and the grid over the north-west macros is strengthened
        until each rail holds 2% there. After three missed attempts, 1.1's
        rule of a bump within 40 um stays.
-     - Run record 16, sign-off's drop at each worst offset.
+     - Run record *Static drop at the worst shifts of the bump map*, sign-off's drop at each worst offset.
    * - P3
      - Releases 1.0 to 1.2 can no longer show their verdict beside a lock
        that holds 2.0's bench, vectors and power goal.
@@ -381,7 +381,7 @@ them pass on commit 6c8a175.
      - The plan gives both causes and lists the arrival write enables
        beside the first-visit message read.
      - The specification, section Power, and the enable counts by cause in
-       record 19.
+       record *Power of release 2.0*.
    * - P5
      - A 40 ps register clock spread does not leave 12 ps of port-skew
        headroom: core registers within a few ps of each other, with the
@@ -401,7 +401,7 @@ them pass on commit 6c8a175.
        that the four fall about 0.1 mW short, that the workload's activity
        decides what else is built, and that a goal missed after three
        attempts stays pending with its best figure.
-     - The specification, section Power; record 19's before-and-after
+     - The specification, section Power; record *Power of release 2.0*'s before-and-after
        table.
    * - W2
      - A mutant that takes the half term out of a posterior macro's write
@@ -414,7 +414,7 @@ them pass on commit 6c8a175.
        ``msg_read_by_slot`` and ``msg_zero_when_skipped`` in
        ``ldpc_window_ctrl``. The bound-in monitor only counts enables.
      - Every bench run. Each of the first two assertions failed on a copy of
-       the RTL with its qualifier removed (record 19). Sign-off's mutants run
+       the RTL with its qualifier removed (record *Power of release 2.0*). Sign-off's mutants run
        without assertions, and one mutant of the posterior write enable
        survives there, listed in the README.
    * - W3
@@ -450,7 +450,7 @@ them pass on commit 6c8a175.
      - Changes 1 and 2 are measured by the six macro rows, which depend only
        on the gated clocks' edges, and the tree and sizing by the
        clock-buffer, clock-gate and combinational rows.
-     - Record 19's table by group.
+     - Record *Power of release 2.0*'s table by group.
    * - W7
      - The section gave no values for the spread and port-skew targets.
      - minor

@@ -673,7 +673,7 @@ clock pins spread over 70.6 ps late and 63.8 ps early at SS
 (``flow/clock_report.tcl``).
 
 Release 2.0 builds the tree from its 462 gates in the same way, with three
-changes (record 17): clock buffers that feed only fenced cells join the fence
+changes (record *Clock tree of release 2.0: the tree kept as built*): clock buffers that feed only fenced cells join the fence
 at the nearest point inside instead of their loads' centre, an SRAM pair
 whose leaf input comes less than 30 ps before the registers hangs one level
 higher and the driver of each net that a pair joins takes the next size up
@@ -851,7 +851,7 @@ merged in synthesis instead:
 With all six, release 2.0 draws 46.16 mW in the window and 1,385.5 pJ a
 position (run 59), against 49.69 mW and 1,491 pJ for release 1.2's function.
 The SRAMs' own power fell by 2.36 mW, the clock gates' by 0.64 mW, the
-tree's by 0.14 mW and the combinational logic's by 0.37 mW. Record 19 gives
+tree's by 0.14 mW and the combinational logic's by 0.37 mW. Record *Power of release 2.0* gives
 the table by group and by unit.
 
 The 1.125 GHz grade
@@ -1039,4 +1039,4 @@ clock net beside ``beat[0]`` to ``beat[2]``. It joined chain 28 between
 ``beat[0]`` and ``beat[1]``, which grew to 321. All six cells came from spare
 group 50, 4.3 um from the queue. The 13 nets whose pins changed were routed
 again, with one jog on M5 and the rest on M2 to M4, and every other net kept
-its wires (records 14 and 15).
+its wires (records *Runs 37 and 38: metal-only change 1 on the layout* and *Runs 39 to 44: release 1.2*).

@@ -37,7 +37,7 @@ run  spares, bound                  rf wire    WNS (ps)   hold      area (um2)
 
 WNS and hold are the router's figures after the ECO on its own extraction,
 at SS and over SS and FF. The router's extraction reads about 11% more wire
-capacitance than sign-off's (record 12), so sign-off reads setup better.
+capacitance than sign-off's (record *Runs 31 and 32: port constraints and wires of the views*), so sign-off reads setup better.
 
 Run 33 built run 30's floorplan with the spare flip-flops marked
 ``dont_touch`` too, and ran placement and the clock-tree stage with its

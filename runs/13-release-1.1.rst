@@ -74,7 +74,7 @@ sign-off's by port group::
     PASS ports func FF against sign-off: 18 groups, worst difference 0.1 ps setup, 0.0 ps hold (tolerance 2 ps, no slack below 0)
     views check: 4 failed
 
-The four failures are the listed misses of run 25 and record 12: no buffer
+The four failures are the listed misses of run 25 and record *Runs 31 and 32: port constraints and wires of the views*: no buffer
 stays in the notch when a placer takes the block as its bounding box, the
 models read ``rst_n`` 317.3 ps and ``in_valid`` 10.1 ps more setup slack
 and ``in_valid`` 8.5 ps less hold slack than the flat block at SS, and sta

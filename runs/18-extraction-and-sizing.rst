@@ -19,7 +19,7 @@ Makefile's ECO rule runs it on ``4_route.def`` for SS and FF side by side,
 and ``flow/eco.tcl`` reads each corner's SPEF with ``read_spef -corner``. After
 the incremental routes it extracts ``5_eco.def`` the same way, and
 ``flow/eco_report.tcl`` writes the stage's reports before and after on
-those SPEFs. The clock report extracts the final DEF itself (record 17).
+those SPEFs. The clock report extracts the final DEF itself (record *Clock tree of release 2.0: the tree kept as built*).
 
 On these wires the repair's hold padding took 744 buffers for one end that
 missed the 10 ps margin by 0.04 ps, so hold repair now pads only ends that

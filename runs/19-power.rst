@@ -50,7 +50,8 @@ run    change                                     power mW  SRAMs' own   gates
 54     the clock tree, sign-off's extraction and  46.41     18.65        1.20
        sizing in the ECO stage
 59     south and west pins where 1.1 has them     46.16     18.65        1.11
-       (the release layout, record 20)
+       (the release layout; record *Runs 52
+       to 62: release 2.0*)
 =====  =========================================  ========  ===========  ======
 
 Run 46 saved 2.39 mW in the SRAMs, as the monitor's counts predict
@@ -69,7 +70,7 @@ Run 48 is synthesis with ``-max_bits 32`` on its clock gating. It left 462
 gates where there were 930, the gates drew 1.20 mW in place of 1.74 and the
 tree 2.72 mW in place of 2.94, since the tree reaches half as many gates.
 The registers' clock pins are the same. This change cost the clock spread
-(record 20).
+(record *Runs 52 to 62: release 2.0*).
 
 The assertions that hold the two SRAM changes to their causes each failed
 once on a copy of the RTL with its qualifier taken out::

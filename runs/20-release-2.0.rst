@@ -3,7 +3,7 @@ Runs 52 to 62: release 2.0
 
 Run 52 built the whole flow at commit 6d6b203, with the power RTL, synthesis
 with up to 32 bits behind each inferred clock gate, the clock tree of record
-17 and the ECO stage of record 18. Its own checks missed two of the
+17 and the ECO stage of record *Extraction and sizing in the ECO stage*. Its own checks missed two of the
 specification's targets::
 
     FAIL clock_spread: register clock pins at SS spread 55.9 ps late and 47.2 ps early (at most 40)
@@ -108,4 +108,4 @@ What was not run
 
 Mode ``shift`` and TT are not compared with sign-off in the read-back. The
 drop at the bump map's worst shifts was run on release 1.1's layout only
-(record 16).
+(record *Static drop at the worst shifts of the bump map*).
