@@ -7,11 +7,90 @@ the frame distributor, and a power mesh on M8 and M9. The chip places the
 block, drives clock, reset and scan from the west, takes the decoded stream
 on the south edge and feeds the mesh from bumps above it.
 
-These notes describe release 2.0, a new base built from RTL with release
-1.2's frame status in its sources and lower power, on release 1.1's outline
-and pins. Its figures come from run 59, the whole sign-off of 2.0's release layout,
-and say "run 59", or from the read-back of its views (run 62). The
-other figures are the specification's.
+These notes describe release 2.1, which has two grades of one block from
+one RTL (2.0's, frozen at commit 4d7bc1c) in the same outline and with the
+same pins: ``chiusi_ldpc`` at 1.0625 GHz, which is release 2.0's layout
+unchanged, and ``chiusi_ldpc_1125`` at 1.125 GHz. The sections below give
+the 1.0625 GHz grade's figures, from run 59, the whole sign-off of 2.0's
+release layout, and say "run 59", or from the read-back of its views
+(run 62). Section Grades gives what differs in the 1.125 GHz grade, from
+runs 66 and 67 (its release layout and that layout's whole sign-off), run 68
+(its drop at the bump map's worst shifts) and run 72 (the read-back of its
+views). The other figures are the specification's.
+
+Grades
+------
+
+Either grade's abstract fits the same slot beside the distributor: both LEFs
+equal release 1.1's byte for byte. Everything in these notes holds for both
+grades but what this table gives.
+
+.. list-table:: What each grade hands over and needs
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - ``chiusi_ldpc`` (1.0625 GHz)
+     - ``chiusi_ldpc_1125`` (1.125 GHz)
+   * - views (``make views``, or ``make GRADE=... views``)
+     - ``build/views/``
+     - ``build/chiusi_ldpc_1125/views/``
+   * - abstract, netlist, GDS
+     - ``chiusi_ldpc.lef``, ``chiusi_ldpc.v``, ``chiusi_ldpc.gds`` in that
+       folder
+     - the same names in that folder; the LEF is the same file byte for
+       byte
+   * - timing models
+     - ``chiusi_ldpc_SS.lib``, ``chiusi_ldpc_FF.lib``
+     - the same names, the grade's own models
+   * - constraints (resolved, each port delay a number)
+     - ``chiusi_ldpc_func_SS.sdc``, ``_func_FF``, ``_shift_SS``,
+       ``_shift_FF``
+     - the same names, with the grade's clock and budgets
+   * - clock in mode ``func``
+     - 941.176 ps
+     - 888.889 ps
+   * - port budgets, neighbour's share
+     - 376 ps on the input stream, reset and scan inputs; 470 ps on the
+       output stream and scan outputs
+     - 356 ps and 444 ps (the other grade's scaled by the clock, rounded
+       up)
+   * - ``rst_n`` bound
+     - 941.176 ps
+     - 888.889 ps
+   * - register clock arrival at SS, late min / mean / max
+     - 325.4 / 347.1 / 364.8 ps (run 59)
+     - 333.2 / 349.2 / 363.8 ps (run 66)
+   * - register clock arrival at FF, late min / mean / max
+     - 182.6 / 194.7 / 208.9 ps (run 59)
+     - 179.9 / 192.8 / 205.9 ps (run 66)
+   * - registers' mean, midway between early and late, SS / FF
+     - 321.2 / 180.6 ps
+     - 323.2 / 178.9 ps
+   * - power in the steady state at SS, energy a position
+     - 46.16 mW, 1,385.5 pJ (run 59)
+     - 48.33 mW, 1,370.1 pJ (run 67)
+   * - static drop at the bump rule below, VDD / VSS
+     - 1.76% / 1.40% (run 59)
+     - 1.83% / 1.46% (run 67)
+   * - static drop at the bump map's worst shifts, VDD / VSS
+     - 3.70% / 3.40% on 1.1's layout at 49.98 mW (record *Static drop at the worst shifts of the bump map*)
+     - 3.57% / 3.28% at 48.33 mW (run 68)
+   * - scan
+     - 32 chains of 300 to 321, chains 0 to 6 in the register file
+     - the same chains and lengths; the register-file chains are stitched
+       again on the legal placement, so their order differs
+       (``build/chiusi_ldpc_1125/flow/reports/scan_chains.tsv``)
+   * - bump rule
+     - a bump of each rail within 40 um of (6.3, 115.5) um, on a grid no
+       coarser than section Power's
+     - the same
+   * - sign-off configuration
+     - ``signoff/chiusi_ldpc.toml``
+     - ``signoff/chiusi_ldpc_1125.toml``
+
+Both grades leave the drop at any shift of the bump map open (section Limits
+and open items), so the bump rule holds for both.
 
 Outline
 -------
@@ -400,7 +479,7 @@ The drop depends on where the bumps stand. Moved as a whole over one pitch,
 the map leaves a rail's nearest bump up to 64.3 um from the north-west
 posterior SRAM, where only four pads of the rail remain inside the L, and
 sign-off's drop there was 3.70% on VDD and 3.40% on VSS on this grid at
-49.98 mW (record 16). Denser grids over the SRAMs and M7 four times as
+49.98 mW (record *Static drop at the worst shifts of the bump map*). Denser grids over the SRAMs and M7 four times as
 dense over the west half of the L brought it only to 2.96% and 2.67%, since
 most of the drop lies in the M8 and M9 mesh, which already has its widest
 straps. The chip must therefore place a bump of each rail within 40 um of
@@ -472,6 +551,14 @@ own targets that sign-off does not measure pass too: the register clock
 spread at SS is 39.4 ps (at most 40 ps) and the longest routed wire from a
 register-file flip-flop to its capture flip-flop 55.78 um (at most 60 um).
 
+The 1.125 GHz grade meets setup with +37.6 ps at SS and hold with +26.4 ps
+at SS and +10.9 ps at FF (run 67), with port skew of 15.7 ps at most (limit
+44.4 ps, the aim 35 ps), a register clock spread of 30.6 ps at SS and
+register-file wires of 41.56 um at most (run 66). Its drop at the bump map's
+worst shifts is 3.57% on VDD and 3.28% on VSS (run 68), so the same bump
+rule holds for it. The rows below hold for both grades; their figures are
+the 1.0625 GHz grade's.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 40 34
@@ -481,7 +568,8 @@ register-file flip-flop to its capture flip-flop 55.78 um (at most 60 um).
      - for the chip
    * - static drop
      - VDD 1.76%, VSS 1.40% with the assumed bump map (run 59); up to 3.70% when the
-       map moves (record 16)
+       map moves (record *Static drop at the worst shifts of the bump map*);
+       1.83%, 1.46% and up to 3.57% in the 1.125 GHz grade (runs 67 and 68)
      - a bump of each rail within 40 um of (6.3, 115.5) um, and the chip's
        grid within the rest of the 2%
    * - the notch

@@ -958,8 +958,13 @@ clock-gate enable and no register-file read through the shifters fails.
 2.0's ECO stage had downsized no cell there: it started at +8.4 ps on its
 extraction, under the 15 ps sizing margin. Synthesized at 888.889 ps, the
 grade's netlist has 38,861 cells against 39,222 and about the same area,
-and its layout meets setup with no lever beyond those above: the record
-of release 2.1 gives the paths by group before and after.
+and its layout meets setup with no lever beyond those above. The release
+layout (run 66) has +37.6 ps of setup at SS and +10.9 ps of hold at FF on
+sign-off's timing, a register clock spread of 30.6 ps at SS, register-file
+wires of 41.56 um at most, 9.9% of its cells in SLVT (8.2% in 2.0's), and
+draws 48.33 mW and 1,370.1 pJ a position (run 67). Record *Timing of the
+1.125 GHz grade* gives the paths by group before and after, and record
+*Power of the 1.125 GHz grade* the power by group and by unit.
 
 Metal-only changes
 ------------------
