@@ -73,6 +73,16 @@ run  commit       stage reached     WNS (ps)    TNS (ps)    hold        overflow
 60   66b98bf      sign-off (whole)  +11.3       0           +11.7       0         0           9,508
 61   66b98bf      sign-off release  +11.3       0           +11.7       0         0           9,508
 62   66b98bf      views read-back   +11.3       0           +11.7       0         0           9,508
+63   446511a      timing by group   -41.0       -500.4      --          --        --          9,508
+64   4f7de01      eco, digests      +10.9       0           +11.7       --        186 router  9,508
+65   4f7de01      sign-off (whole)  +31.9       0           +11.3       --        0           9,531
+66   610d4a4      trim, own checks  +32.1       0           +11.5       --        186 router  9,478
+67   c93fc4e      sign-off, record  +37.6       0           +10.9       --        0           9,478
+68   uncommitted  power, ir         --          --          --          --        --          9,478
+69   2d4e24f      sign-off timing   +37.6       0           +10.5       --        --          9,478
+70   830e29a      sign-off (whole)  +37.6       0           +10.9       --        0           9,478
+71   830e29a      sign-off release  +37.6       0           +10.9       --        0           9,478
+72   830e29a      views read-back   +37.6       0           +10.9       --        0           9,478
 ===  ===========  ================  ==========  ==========  ==========  ========  ==========  =====
 
 From run 02 on, overflow counts gcell edges over their real capacity at the
@@ -161,3 +171,28 @@ of rows 52 and 58 are the flow's own report on sign-off's extraction, and
 rows 46 to 50 give sign-off's. ``layout.png`` is run 58's
 ``build/flow/pictures/final_routes.png`` from ``make pictures``, the same
 layout as runs 59 and 60, scaled to 800 pixels wide with ``convert``.
+
+Runs 63 to 72 are release 2.1, with a second grade, ``chiusi_ldpc_1125``
+at 1.125 GHz, beside ``chiusi_ldpc`` (records *Timing of the 1.125 GHz
+grade*, *Power of the 1.125 GHz grade* and *Runs 63 to 72: release 2.1*).
+Rows 63 and 65 to 69 are the 1.125 GHz grade, rows 64 and 70 to 72 both
+grades where the figures are the 1.125 GHz grade's and the 1.0625 GHz
+grade's are run 59's, since make kept its digests. Run 63 times run 58's
+layout at 888.889 ps on sign-off's extraction, by group; run 64 rebuilds
+the 1.0625 GHz grade from the shared sources and finds run 58's digests;
+run 65 is the grade's first layout and its whole sign-off, which failed
+only the run record while the project's clock-spread and register-file
+wire checks failed; run 66 is the committed layout, run 67 its whole
+sign-off with ``--record``, run 68 sign-off's power and drop at the bump
+map's worst shifts on it, run 69 the ECO stage on sign-off's timing (not
+kept), run 70 ``make signoff`` from a clean checkout of commit 830e29a for
+both grades, run 71 the sign-off command's release runs and run 72 the
+views' read-back of both grades. Row 63's WNS and TNS are OpenROAD's on
+sign-off's extraction; rows 64 and 66 give the flow's own report on
+OpenROAD's extraction, which for row 66 reads 32.1 ps in the router and
+37.6 ps in sign-off, the gap that record *Timing of the 1.125 GHz grade*
+explains; rows 65, 67, 69 and 70 give sign-off's. The overflow column is
+not counted from run 63 on. ``layout-1125.png`` is run 66's
+``build/chiusi_ldpc_1125/flow/pictures/final_routes.png`` from ``make
+GRADE=chiusi_ldpc_1125 pictures``, the same layout as runs 67 and 70,
+scaled to 800 pixels wide with ``convert``.
