@@ -37,11 +37,12 @@ if {$eco_timing_as_signoff} {
     source [file join $flow_dir .. tools signoff_timing.tcl]
 }
 set block [ord::get_db_block]
-set slow [lindex $corners 0 0]
 
-# Register clock pins, without the SRAMs, and the cell that drives each
+# Register clock pins, without the SRAMs, the cell that drives each
+# (driver_of) and the pins that each cell drives (driven)
 set register_pins {}
 set driven [dict create]
+set driver_of [dict create]
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
@@ -52,6 +53,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     }
     if {$driver eq ""} { error "[get_full_name $pin] has no driver" }
     dict lappend driven [$driver getName] $pin
+    dict set driver_of $pin [$driver getName]
 }
 
 # The flavours of a master, slowest first
@@ -79,12 +81,6 @@ proc late_arrivals {} {
 }
 proc spread_of {times} {
     expr {[lindex $times end 0] - [lindex $times 0 0]}
-}
-proc driver_name {pin} {
-    set iterm [sta::sta_to_db_pin $pin]
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} { return [[$other getInst] getName] }
-    }
 }
 
 # The latest or earliest arrival among one driver's registers
@@ -155,7 +151,7 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
         set extreme [lindex $order 0 0]
         foreach entry [lrange $order 0 300] {
             if {abs([lindex $entry 0] - $extreme) > 1.0} break
-            set cell [$block findInst [driver_name [lindex $entry 1]]]
+            set cell [$block findInst [dict get $driver_of [lindex $entry 1]]]
             for {set level 0} {$level < 2 && $cell ne "" && [is_clock_cell $cell]} {incr level} {
                 set name [$cell getName]
                 set old [[$cell getMaster] getName]

@@ -5,47 +5,21 @@
 # file's wire rule counts that net whole. Each chain keeps its scan input and
 # its scan output buffer; its flip-flops are banded again from south to north
 # and each chain runs east along the lower half of its band and back west.
-# Sourced by flow/place.tcl after scan_stitch.tcl's procedures are defined.
+# Sourced by flow/place.tcl in the session where scan_stitch.tcl ran, whose
+# procedures and chain orders it takes.
 
-# The chains as stitched, from the stitch list
-set stitch_list [open $results/reports/scan_chains.tsv]
-gets $stitch_list
-set old_chains [dict create]
-while {[gets $stitch_list line] >= 0} {
-    lassign [split $line \t] chain position name
-    dict lappend old_chains $chain $name
-}
-close $stitch_list
-
-set rf_flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
-            && [string first "$rf_module." [$inst getName]] == 0} {
-        lappend rf_flops $inst
-    }
-}
-set rf_chain_count 0
-set rf_count 0
-dict for {chain names} $old_chains {
-    if {[string first "$rf_module." [lindex $names 0]] == 0} {
-        incr rf_chain_count
-        incr rf_count [llength $names]
-    }
-}
-if {$rf_count != [llength $rf_flops]} {
-    error "scan restitch: the stitch list has $rf_count register-file flip-flops, the design [llength $rf_flops]"
-}
-set rf_length [llength [dict get $old_chains 0]]
-set new_orders [banded_chains $rf_flops $rf_chain_count $rf_length]
+# The chains as scan_stitch.tcl stitched them (chain_orders), its
+# register-file flip-flops (rf_flops), their chain count (rf_chains) and
+# length (chain_length), banded again on the legal placement
+set new_orders [banded_chains $rf_flops $rf_chains $chain_length]
 set link_nets {}
 
 # Every old link is taken up before any new one is made, since a flip-flop
 # may move to another chain
 set heads {}
 set tails {}
-for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
-    set old [dict get $old_chains $chain]
-    set head [[[$block findInst [lindex $old 0]] findITerm SI] getNet]
+for {set chain 0} {$chain < $rf_chains} {incr chain} {
+    set head [[[lindex $chain_orders $chain 0] findITerm SI] getNet]
     # The scan output's buffer, wherever repair left it on the last link
     set tail ""
     foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
@@ -57,9 +31,9 @@ for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
     lappend heads $head
     lappend tails $tail
 }
-for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
-    foreach name [dict get $old_chains $chain] {
-        set iterm [[$block findInst $name] findITerm SI]
+for {set chain 0} {$chain < $rf_chains} {incr chain} {
+    foreach inst [lindex $chain_orders $chain] {
+        set iterm [$inst findITerm SI]
         lappend link_nets [[$iterm getNet] getName]
         $iterm disconnect
     }
@@ -67,7 +41,7 @@ for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
     lappend link_nets [[$tail getNet] getName]
     $tail disconnect
 }
-for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
+for {set chain 0} {$chain < $rf_chains} {incr chain} {
     set previous [lindex $heads $chain]
     set position 0
     foreach inst [lindex $new_orders $chain] {
@@ -104,7 +78,7 @@ while {[llength $link_nets]} {
 }
 
 # Each new chain, link by link, from its scan input to its scan output
-for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
+for {set chain 0} {$chain < $rf_chains} {incr chain} {
     set previous [lindex $heads $chain]
     foreach inst [lindex $new_orders $chain] {
         if {[[$inst findITerm SI] getNet] ne $previous} {
@@ -121,17 +95,15 @@ for {set chain 0} {$chain < $rf_chain_count} {incr chain} {
 }
 
 # The stitch list with the new register-file chains
+set chain_orders [concat $new_orders [lrange $chain_orders $rf_chains end]]
 set stitch_list [open $results/reports/scan_chains.tsv w]
 puts $stitch_list "chain\tposition\tinstance"
-dict for {chain names} $old_chains {
-    if {$chain < $rf_chain_count} {
-        set names [lmap inst [lindex $new_orders $chain] { $inst getName }]
-    }
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set position 0
-    foreach name $names {
-        puts $stitch_list "$chain\t$position\t$name"
+    foreach inst [lindex $chain_orders $chain] {
+        puts $stitch_list "$chain\t$position\t[$inst getName]"
         incr position
     }
 }
 close $stitch_list
-puts "scan restitch: $rf_chain_count register-file chains of $rf_length stitched again on the legal placement, $removed_buffers link buffers and inverters removed"
+puts "scan restitch: $rf_chains register-file chains of $chain_length stitched again on the legal placement, $removed_buffers link buffers and inverters removed"
