@@ -499,6 +499,9 @@ reset. ``rst_n`` must stay low for at least four rising edges of ``clk``,
 with ``clk`` running. The synchronizer's two flip-flops
 (``u_reset_sync.first_stage`` and ``u_reset_sync.rst_n_sync``) have an
 asynchronous reset and are the only flip-flops outside the scan chains.
+``in_ready`` and ``out_valid`` fall asynchronously with ``rst_n``, so the
+distributor's and the RS decoder's registers that sample them must be held
+in reset whenever ``rst_n`` is low.
 
 In mode ``func`` ``rst_n`` takes 376 ps of input delay like the other west
 inputs, and the constraints bound its path to both synchronizer stages to one

@@ -96,8 +96,9 @@ rising edge of ``clk``.
    * - ``out_unconverged``
      - out
      - 1
-     - the beat's position retired without passing its syndrome, and on the
-       last beat any position of the frame did (section Output frames)
+     - the beat's position did not pass its syndrome at the decision that
+       retired it, and on the last beat some position of the frame did not
+       (section Output frames)
    * - ``out_tag``
      - out
      - 8
@@ -107,8 +108,10 @@ The distributor abuts the block, and its signals on ``in_*`` arrive up to
 376 ps after the clock edge. The RS decoder sits farther away and takes
 470 ps of each cycle on ``out_*``. Both handshakes are therefore registered
 at the boundary. ``in_ready`` and every ``out_*`` output come from
-flip-flops, ``in_ready`` never depends on ``in_valid`` in the same cycle, and
-``out_ready`` drives only the load enables of the output registers.
+flip-flops, apart from the fall of ``in_ready`` and ``out_valid`` at reset
+(section Reset), ``in_ready`` never depends on ``in_valid`` in the same
+cycle, and ``out_ready`` drives only the load enables of the output
+registers.
 
 Streams
 -------
@@ -147,10 +150,10 @@ so beat 8p + j carries block j of position p as on the input. Bit i of
 ``out_data`` is the hard decision of bit i of the block, 1 when its posterior
 is negative.
 
-``out_first`` is high on beat 0 and ``out_last`` on beat 319, and
-``out_tag`` carries the frame's tag on every beat. On beats 0 to 318,
-``out_unconverged`` is high on the beats of a position that retired without
-passing its syndrome (the specification, section Sweeps), and low on the
+``out_first`` is high on beat 0 and ``out_last`` on beat 319, and ``out_tag``
+carries the frame's tag on every beat. On beats 0 to 318, ``out_unconverged``
+is high on the beats of a position that did not pass its syndrome at the
+decision that retired it (the specification, section Sweeps), and low on the
 others. The last beat stands for the whole frame. It is high when any of the
 frame's 40 positions retired unconverged, position 39 included, so the RS
 decoder can take a frame's status from that beat alone. The first seven beats
@@ -316,16 +319,17 @@ the whole block.
      - low until the first output beat, and not defined while ``out_valid``
        is low after that
 
-No port accepts a transfer while the block is in reset. A reset discards every
-frame in the block, in the store, in the decoder and in the output queue, and
-it loads the next-frame configuration with its reset values. The status of a
-frame that a reset cut short is discarded too, so it never reaches the last
-beat of a later frame. An output beat that was valid but not transferred is
-withdrawn, which is the only case in which ``out_valid`` falls without a
-transfer. A beat offered in the first cycle after ``rst_n`` rises is not
-lost, because it waits for ``in_ready`` like any other beat. After a reset no
-frame is open, so the first frame must start with ``in_first``, and data beats
-before it are dropped.
+No port accepts a transfer while the block is in reset. ``in_*`` are ignored
+while ``rst_n`` is low, so the source may withdraw its beat then. A reset
+discards every frame in the block, in the store, in the decoder and in the
+output queue, and it loads the next-frame configuration with its reset values.
+The status of a frame that a reset cut short is discarded too, so it never
+reaches the last beat of a later frame. An output beat that was valid but not
+transferred is withdrawn, which is the only case in which ``out_valid`` falls
+without a transfer. A beat offered in the first cycle after ``rst_n`` rises is
+not lost, because it waits for ``in_ready`` like any other beat. After a reset
+no frame is open, so the first frame must start with ``in_first``, and data
+beats before it are dropped.
 
 Where requests meet
 -------------------

@@ -115,9 +115,9 @@ decisions as they stand after the sweep's last write-back.
   extra passes has reached the cap. Otherwise it stalls, and its count goes up
   by one.
 * A retiring anchor leaves with its 128 hard decisions and an unconverged flag,
-  which is set when it did not pass (section Frame status gives how the flags
-  reach the output). A moves on to A + 1 and the new anchor's count starts at
-  zero.
+  which is set when it did not pass at the decision that retires it (section
+  Frame status gives how the flags reach the output). A moves on to A + 1 and
+  the new anchor's count starts at zero.
 * When position 39 retires, the frame ends.
 
 The cap (0 to 3, default 3) and early exit (default on) come from the
@@ -156,7 +156,8 @@ The output queue holds two positions. A sweep may start only while the
 positions in the queue plus the places reserved for undecided sweeps are fewer
 than two, and it reserves a place when it starts. Its decision frees the place,
 and fills it with the position if the anchor retires. Otherwise the decoder
-waits at the layer boundary, and the wait is not a pass.
+waits at the layer boundary, and the wait is not a pass. A position counts in
+the queue until its last beat has left the queue for the output registers.
 
 Frame status
 ~~~~~~~~~~~~
@@ -271,9 +272,10 @@ cycles      what happens
 That is an 8-cycle layer, 32 cycles a retired position and about 1,300 cycles
 a frame. The turnaround 40, 41, 40 comes in two kinds: a forward sweep that
 ends at 41 followed by a backward sweep from 40, or a forward sweep that ends
-at 40 (after anchor 37 stalls) followed by a backward sweep from 41. The
-decision falls after the first row 41 in the first kind and after row 40 in
-the second. The target is 40 cycles a position or better.
+at 40 (the anchor is 37 after the backward sweep's decision) followed by a
+backward sweep from 41. The decision falls after the first row 41 in the
+first kind and after row 40 in the second. The target is 40 cycles a position
+or better.
 
 Write-back phase
 ~~~~~~~~~~~~~~~~

@@ -36,7 +36,7 @@ reason = "scan flops are swapped in after the floorplan and the 32 chains are st
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "outside reset pin, asserted asynchronously and released through the two-stage synchronizer"
+reason = "outside reset pin, asserted asynchronously and released through the two-stage synchronizer; in_ready and out_valid fall with it asynchronously, so the distributor's and the RS decoder's registers that sample them must be held in reset whenever rst_n is low (integration notes, section Reset)"
 
 [[crossing]]
 scheme = "reset"
