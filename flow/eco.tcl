@@ -67,6 +67,34 @@ if {$sizing_needs_setup && $setup_before_sizing < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 }
 
+# Each signal port behind a buffer or an inverter, as sign-off asks. Repair
+# takes out a buffer that it sees no timing reason for, a port's too: on one
+# layout the placement and the tree's repair left rst_n driving the
+# synchronizer's two flip-flops directly. Such a port's net gets a buffer
+# again after its driver, the port or the cell that drives an output, of the
+# size that placement gave the ports.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+proc is_buffer {inst} {
+    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+set ports_buffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set insts [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $insts] == 0} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffered [expr {[llength $insts] == 1 && [is_buffer [lindex $insts 0]]}]
+    } else {
+        set buffered [expr {[llength $insts] == 1 && [is_buffer [lindex $insts 0]] && [llength [$net getBTerms]] == 1}]
+    }
+    if {!$buffered} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer -net_name port_net
+        lappend ports_buffered [$bterm getName]
+    }
+}
+puts "eco: [llength $ports_buffered] ports buffered again: $ports_buffered"
+
 # Only new and resized cells may move: the others are locked while the
 # placement is made legal.
 set locked {}
