@@ -1,24 +1,23 @@
 # Digests of the L grades' release layouts with the tools that made them.
-# Included by the top-level Makefile. Until an RTL change rebuilds them, make
-# stops each L grade unless its final DEF and netlist equal its release's and
-# its feed points (the sources lines between the markers of
-# signoff/GRADE.feed.toml) equal release 2.1's. The compact derivative's
-# synthesized netlist must equal the 1.0625 GHz grade's, which its layout
-# shares; its layout has no release digests yet.
+# Included by the top-level Makefile. Until a change of their inputs
+# rebuilds them, make stops each L grade unless its final DEF and netlist
+# equal its release's and its feed points (the sources lines between the
+# markers of signoff/GRADE.feed.toml) equal release 2.1's. The compact
+# derivative's synthesized netlist must equal the 1.0625 GHz grade's, which
+# its layout shares; its layout has no release digests yet.
 
-# Release 2.0's layout of chiusi_ldpc as run 58 made it (commit c8a7407), and
-# release 2.1's of chiusi_ldpc_1125 as run 66 made it, both at THREADS=4 with
-# these tool versions
+# Both L grades' layouts as run 106 made them at THREADS=4 with these tool
+# versions, the first layouts timed with the SRAMs' derated timing checks
 RELEASE_TOOLS := gatesyn 0.19.0 source=058d8684d804 build=rules 0.25.0 laypnr source=a6fef608b6be eqcheck 0.14.0 source=38f893b5e77d checker=44eafcd0906e
 RELEASE_THREADS := 4
-RELEASE_RUN_chiusi_ldpc := run 58
-RELEASE_DEF_SHA256_chiusi_ldpc := 487294994e4ebde194abd305279071118243d70896c3cbc94299f364bff29fa2
-RELEASE_NETLIST_SHA256_chiusi_ldpc := 43f658b4214b962d0b56d67f9ed3f9d492cdfd3cdd674e0be7ecff50f635f4c5
-RELEASE_RUN_chiusi_ldpc_1125 := run 66
-RELEASE_DEF_SHA256_chiusi_ldpc_1125 := 19ba13628623d6c8793a93065cf442c4c411ce853c6fafd1f2f7e91ce4c902da
-RELEASE_NETLIST_SHA256_chiusi_ldpc_1125 := 62b6b14b4c163b74306da27506ac8f97dc6b17bfd5c6093e4ad1b0983f30f2a3
-# The 1.0625 GHz grade's synthesized netlist, as run 70's clean checkout made it
-RELEASE_SYNTH_SHA256_chiusi_ldpc := 76ad8f513e555e534bf0a1c0805953974380ed1f2763b82080bfc82fd5dce1a9
+RELEASE_RUN_chiusi_ldpc := run 106
+RELEASE_DEF_SHA256_chiusi_ldpc := b546720d0c2517b7ede59dec33d355653f4a2df1f1540b6f2c56fdf09637fd9b
+RELEASE_NETLIST_SHA256_chiusi_ldpc := e9656977f9f613aa1dd54edea6214ee262ce5aa0a9d92d111094894d1cdf4772
+RELEASE_RUN_chiusi_ldpc_1125 := run 106
+RELEASE_DEF_SHA256_chiusi_ldpc_1125 := d0eb9928182733acd4c7865338c878fd38081f5c95645f3a50d7df70b2974e1e
+RELEASE_NETLIST_SHA256_chiusi_ldpc_1125 := cc331c3cd9a1e3c706871349b72521ad950f8c79415c752e3a52b09d1490b9f7
+# The 1.0625 GHz grade's synthesized netlist, as run 106 made it
+RELEASE_SYNTH_SHA256_chiusi_ldpc := 50012b5eded295eecb67b304e6b0823b07614643a5de4b69da17de1b70f35aae
 # Both L grades' feed points, as release 2.1 signed them off
 RELEASE_FEED_SHA256 := 17dab12cc1b04248adcc2057e7c4acdfe42be1a74d8e1c5646dec7ae962d25e7
 
