@@ -204,6 +204,14 @@ class Route:
                 link(a, b, abs(a[0] - b[0]) + abs(a[1] - b[1]))
         for a, b in self.vias:
             link(a, b, 0)
+        # A pin's metal carries current too: the router may join two parts
+        # of a net on a sink's pin, such as a via landing on one end of a
+        # pin's M2 bar and a wire leaving from its other end. The nodes on
+        # one pin are joined by their distance.
+        for nodes in pins.values():
+            for first, second in zip(nodes, nodes[1:]):
+                if first != second:
+                    link(first, second, abs(first[0] - second[0]) + abs(first[1] - second[1]))
 
     def distances(self, sources):
         best = {}
