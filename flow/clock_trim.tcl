@@ -1,10 +1,11 @@
 # Clock trim on the routed database: the clock cells that drive the latest
 # and the earliest register clock pins at the slow corner change threshold
 # flavour, faster or slower, until the registers' late arrivals at SS lie
-# within clock_trim_spread. A flavour has the same footprint and pins in
-# every threshold, so no wire changes and the ECO stage's extraction still
-# holds. With clock_trim_spread at 0 the stage keeps the ECO stage's
-# database as it is.
+# within clock_trim_spread. Then, with vt_trim_setup_margin, the threshold
+# trim of data cells: SLVT cells whose paths keep that setup slack at SS
+# take LVT. A flavour has the same footprint and pins in every threshold, so
+# no wire changes and the ECO stage's extraction still holds. With both at 0
+# the stage keeps the ECO stage's database as it is.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -12,7 +13,7 @@ set corners $cts_corners
 set results $::env(FLOW_RESULTS)
 set files {odb def v}
 
-if {$clock_trim_spread == 0} {
+if {$clock_trim_spread == 0 && $vt_trim_setup_margin == 0} {
     foreach kind $files {
         file copy -force $results/5_eco.$kind $results/6_trim.$kind
     }
@@ -139,7 +140,7 @@ proc clock_sinks {inst} {
 # tried are the drivers of the registers within 1 ps of that end, and the
 # cell above each. A change stands if the spread does not widen, the cell's
 # own registers move toward the middle, and hold keeps its margin.
-for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+for {set round 1} {$clock_trim_spread > 0 && $round <= $clock_trim_rounds} {incr round} {
     set spread [spread_of $times]
     if {$spread <= $clock_trim_spread} break
     set median [lindex $times [expr {[llength $times] / 2}] 0]
@@ -196,6 +197,61 @@ set list [open $results/reports/clock_trim_swaps.tsv w]
 puts $list "instance\tbefore\tafter"
 foreach swap $swaps { puts $list [join $swap \t] }
 close $list
+
+# Threshold trim of data cells. Each SLVT cell that is no register, clock
+# gate or cell of the clock network, and is not fixed, takes LVT, the most
+# slack first, and keeps it if the worst setup path through its output
+# still has vt_trim_setup_margin at SS. Then setup over the whole block must
+# keep that margin, or where it started if that was lower, and hold its
+# floor, or the last changes are taken back.
+if {$vt_trim_setup_margin > 0} {
+    set setup_floor [expr {min([worst_slack -max], $vt_trim_setup_margin)}]
+    set trim_report [open $results/reports/vt_trim.txt w]
+    puts $trim_report [format "vt trim: before, setup %.1f ps at SS, hold %.1f ps, setup kept over %.1f ps" \
+        [worst_slack -max] [hold_slack] $vt_trim_setup_margin]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} continue
+        if {[$inst isFixed] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} continue
+        set outputs [lmap iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set iterm
+        }]
+        if {[llength $outputs] != 1 || [[[lindex $outputs 0] getNet] getSigType] eq "CLOCK"} continue
+        if {[[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
+        set pin [get_full_name [sta::db_to_sta_pin [lindex $outputs 0]]]
+        set slack [get_property [get_pins $pin] slack_max]
+        if {$slack eq "INF" || $slack eq ""} { set slack 1e6 }
+        lappend candidates [list $slack [$inst getName] $stem $pin]
+    }
+    set vt_swaps {}
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate slack name stem pin
+        if {$slack < $vt_trim_setup_margin} break
+        replace_cell [get_cells $name] ${stem}L
+        set after [get_property [get_pins $pin] slack_max]
+        if {$after ne "INF" && $after ne "" && $after < $vt_trim_setup_margin} {
+            replace_cell [get_cells $name] ${stem}SL
+        } else {
+            lappend vt_swaps [list $name ${stem}SL ${stem}L]
+        }
+    }
+    set taken_back 0
+    while {[llength $vt_swaps] > 0 && ([worst_slack -max] < $setup_floor || [hold_slack] < $hold_floor)} {
+        lassign [lindex $vt_swaps end] name old new
+        replace_cell [get_cells $name] $old
+        set vt_swaps [lrange $vt_swaps 0 end-1]
+        incr taken_back
+    }
+    puts $trim_report [format "vt trim: %d of %d SLVT data cells took LVT (%d taken back), setup %.1f ps at SS, hold %.1f ps" \
+        [llength $vt_swaps] [llength $candidates] $taken_back [worst_slack -max] [hold_slack]]
+    close $trim_report
+    set list [open $results/reports/vt_trim_swaps.tsv w]
+    puts $list "instance\tbefore\tafter"
+    foreach swap $vt_swaps { puts $list [join $swap \t] }
+    close $list
+}
 
 write_db $results/6_trim.odb
 write_def $results/6_trim.def

@@ -25,15 +25,15 @@ set pin_ver_layers {M5 M7}
 set stream_pin_pitch 0.48
 
 # Spare groups: outside the register-file fence a grid of 17 by 15.5 um
-# centred on the core, each point keeping to its own side of the fence; in
-# the fence six groups at points of their own, three of them near its west
-# edge, beside the 1 um strip of row between the fence and the west message
-# SRAM's halo. The grid's points in the fence take no group. The farthest row point is then 13.47 um from a group, sampled
-# every 0.25 um on every row of the floorplan (make spare-grid), against
-# 14.40 um with the 17 um grid at {0 8.5} alone, whose fence took two
-# columns by three rows; the six points came from a search of the reach
-# over the rows with that grid's other groups fixed (record "Floorplan of
-# the compact derivative").
+# centred on the core, each point keeping to its own side of the fence; in the
+# fence six groups at points of their own, three of them near its west edge,
+# beside the 1 um strip of row between the fence and the west message SRAM's
+# halo. The grid's points in the fence take no group. The farthest row point
+# is then 13.47 um from a group, sampled every 0.25 um on every row of the
+# floorplan (make spare-grid), against 14.40 um with the 17 um grid at {0 8.5}
+# alone, whose fence took two columns by three rows; the six points came from
+# a search of the reach over the rows with that grid's other groups fixed
+# (record "Floorplan of the compact derivative").
 set spare_pitch_y 15.5
 set spare_grid_offset {0 0}
 set spare_keep_fence_side 1
@@ -72,6 +72,14 @@ set cts_clone_clock_gates 1
 # copies it stopped at 57.4 ps, since no clock cell at the early end could
 # step further.
 set clock_trim_spread 30
+
+# Threshold trim of data cells after the clock trim, keeping the ECO stage's
+# sizing margin: the repair of the earlier stages leaves the derivative
+# nearly twice the L's SLVT cells and setup far over that margin, and an SLVT
+# cell draws more internal power and leakage than its LVT flavour, where the
+# derivative's power goal has the least margin of the three designs (record
+# "SRAM timing checks derated: release 2.3").
+set vt_trim_setup_margin 15
 
 # M7 straps twice as dense as the L's. On the first trial the drop at the
 # bump map's worst shifts reached 2.08% on VDD at the west SRAMs, most of it
