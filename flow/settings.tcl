@@ -159,7 +159,7 @@ set clock_trim_rounds 100
 # Threshold trim of data cells in the same stage: the setup slack in ps that
 # an SLVT cell's paths must keep at SS for it to take LVT, 0 for none as in
 # release 2.0. The ECO stage's power recovery is meant to give such cells
-# higher thresholds, but on these layouts it changes no cell.
+# higher thresholds, but on the derivative's layouts it changes no cell.
 set vt_trim_setup_margin 0
 
 # Grade variables. These values are the 1.0625 GHz grade's, release 2.0's.
