@@ -183,11 +183,20 @@ them pass on commit 6c8a175.
        to 1.44 times slower at SS than at TT, so a real SS read is nearer
        305 ps.
      - minor
-     - The constraints derate the SRAMs by 10% early and 40% late, and every
-       figure on an SRAM path is marked as an estimate.
-     - Sign-off's slack check under that derate covers the store-to-capture
-       paths, and every path meets at SS with at least +38.9 ps (run 07, an
-       estimate since it rests on the typical view).
+     - The constraints derate the SRAMs' delays by 0.67 early and 1.40 late
+       and their timing checks by 1.0 early and 2.1 late, by how the kit's
+       flip-flops change from TT to FF and SS
+       (``scripts/sram_derate_basis.py``), and every figure on an SRAM path
+       is marked as an estimate.
+     - Sign-off's slack check under those derates covers the reads and
+       every SRAM input: in runs 107 and 111 the SRAM inputs meet setup at
+       SS with +16.8, +68.7 and +74.2 ps in the 1.0625 GHz grade, the
+       1.125 GHz grade and the derivative, and the reads have +136.0 ps
+       or more (OpenSTA on the flow's extraction of the same layouts); all
+       are estimates, since they rest on the typical view. With the
+       checks at the view's 50 ps, release 2.2's 1.0625 GHz layout passed;
+       with them derated it missed at ten write-mask pins by up to 43.7 ps
+       (run 105).
    * - R13
      - Three edges a cycle are allowed by the requirements, but give a
        10-cycle layer and about 40 cycles a position before the frame ends,

@@ -639,11 +639,19 @@ Clocks, modes and gating
 ------------------------
 
 There is one clock, ``clk``. Mode ``func`` runs it at 941.176 ps (888.889 ps
-in the 1.125 GHz grade, section The 1.125 GHz grade) and mode
-``shift`` at 10 ns with ``scan_en`` at 1. Setup uncertainty is 28 ps and hold
-uncertainty 8 ps in both, and timing takes 5% OCV on cells and nets. The SRAMs
-have a typical view only, so the constraints derate them by 10% early and 40%
-late, and every figure on an SRAM path is an estimate. Synthesis picks the
+in the 1.125 GHz grade, section The 1.125 GHz grade) and mode ``shift`` at 10
+ns with ``scan_en`` at 1. Setup uncertainty is 28 ps and hold uncertainty 8 ps
+in both, and timing takes 5% OCV on cells and nets. The SRAMs have a typical
+view only, which every corner scales by how the kit's own flip-flops change
+from TT (``scripts/sram_derate_basis.py`` reads them from the kit's Liberty):
+its delays by 0.67 early and 1.40 late, and its timing checks by 1.0 early and
+2.1 late. The flip-flops' clock-to-output is 0.67 to 0.81 times TT at FF and
+1.32 to 1.58 times at SS (1.39 to 1.49 at the median), and their setup at SS
+is up to 2.07 times TT at the tables' smallest slews. So the view's 218 ps
+read counts as 146 ps early and 305 ps late, and each SRAM input has 105 ps of
+setup and the view's 50 ps of hold at every corner, since no hold check is
+taken below the view's (the flip-flops' hold at FF is 0.71 to 0.87 times TT at
+the median). Every figure on an SRAM path is an estimate. Synthesis picks the
 threshold of each cell from LVT, RVT and SLVT; most cells come out RVT, and
 SLVT stays far under the limit of 35%. Clock gates use the kit's ICG cell
 behind ``ldpc_clock_gate``, whose test enable is ``scan_en``: one per
@@ -1135,13 +1143,13 @@ that serve every check-node unit have registers over 95 x 96 um, and the
 builder gave each of them 13 to 18 buffers; without copies the tree had
 1,164 buffers on 5 to 7 levels, the registers' late arrivals at SS spread
 65.9 ps at the clock-tree stage, and 64.3 ps on the routed layout. With
-copies the release layout's tree has 517 buffers and 749 clock gates, 287
-of them copies, on 5 to 6 levels, and the registers' late arrivals at SS
-spread 43.7 ps on the ECO stage's database; the clock trim (section The
-1.125 GHz grade), aiming at 30 ps, brings that to 31.2 ps (run 96). On
-run 90's layout, with the first spare grid, the tree spread 52.3 ps before
-the trim and 30.7 ps after it, and on run 79's, with M5 on the L's pitch
-as well, 43.2 ps and 31.7 ps.
+copies the release layout's tree has 636 buffers and 747 clock gates, 285
+of them copies, on 6 to 8 levels, and the registers' late arrivals at SS
+spread 35.1 ps on the ECO stage's database; the clock trim (section The
+1.125 GHz grade), aiming at 30 ps, brings that to 26.7 ps (run 110). On
+release 2.2's layout (run 96) the tree spread 43.7 ps before the trim and
+31.2 ps after it, on run 90's 52.3 ps and 30.7 ps, and on run 79's 43.2 ps
+and 31.7 ps.
 
 Scan. 32 chains of at most 321 flops, as in the L; the register-file chains'
 scan outputs stay inside the fence, and those chains are stitched again on
@@ -1151,11 +1159,21 @@ Placement density and the register-file bound. The derivative places at a
 density of 0.72, above the floor of 0.6645 that the placer reports for its
 rows outside the macros, halos and channels; the first trial routed there
 with no overflow and no violation (run 73). The register-file bound stays
-2.0's 370 ps: the release layout's longest register-file path is 50.54 um
-(run 96; 43.25 um on run 90's and 52.91 um on run 79's).
+2.0's 370 ps: the release layout's longest register-file path is 44.30 um
+(run 110; 50.54 um on run 96's, 43.25 um on run 90's and 52.91 um on run
+79's).
 
 ECO stage. It times gates as sign-off does (``eco_timing_as_signoff``), and
 downsizes no cell while setup fails (``sizing_needs_setup``).
+
+Threshold trim. The derivative's power goal has the least margin of the
+three designs, and with the SRAMs' checks derated its placement reads far
+worse than the L's, so repair leaves it nearly twice the L's SLVT cells
+and setup far over the ECO stage's sizing margin. After the clock trim,
+the trim stage gives each SLVT data cell LVT while the worst setup path
+through it keeps that margin of 15 ps at SS (``vt_trim_setup_margin``): in
+the release layout 3,718 of 4,029 cells, with setup at +15.2 ps and power
+at 46.37 mW against 46.79 mW without the trim (runs 111 and 109).
 
 Shared and own. One RTL, one set of constraints and one flow serve the three
 designs. The derivative takes the 1.0625 GHz grade's constraints

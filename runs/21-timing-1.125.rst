@@ -34,8 +34,12 @@ total              21, -500.4                        worst -41.0 ps
 =================  ===========  ===================  ==============================================
 
 The SRAM paths run from one control register, ``u_ctrl.ev_en``, to the
-posterior macro's write-mask pins, whose typical-only view carries the
-40% late derate. No layout of 2.0's design had been timed before sizing:
+posterior macro's write-mask pins. They hold no SRAM delay arc: they end at
+the macro's setup check, which these runs took at the typical view's 50 ps,
+since the constraints then derated the SRAMs' delays alone. With the checks
+derated too (105 ps of setup), the same path on the same layout misses by
+43.7 ps at 941.176 ps (run 105, record *SRAM timing checks derated: release
+2.3*). No layout of 2.0's design had been timed before sizing:
 release 2.0's ECO stage started at +8.4 ps on its extraction (run 58), under
 its 15 ps sizing margin, and its sizing step changed no cell, so run 58 is
 also the unsized layout.
@@ -174,6 +178,11 @@ record's 2%, and a second whole sign-off did not fit in the time left, so
 release 2.1 is run 66's layout and the grade keeps the router's own timing
 in its ECO stage. The router's timing is the pessimistic one, so its
 decisions err on the side of more repair.
+
+Release 2.3 built the grade again with the same settings and the SRAMs'
+timing checks derated (run 106): sign-off read setup +42.2 ps at SS, its
+SRAM inputs +68.7 ps, and hold +9.0 ps at FF (run 107, record *SRAM timing
+checks derated: release 2.3*).
 
 Runs' folders, under the build folder: ``g1125/measure/r58_1125`` and
 ``r58_1125_20`` (run 63), ``chiusi_ldpc_1125.a`` and ``signoff/g1125_a``
