@@ -115,6 +115,18 @@ run  commit       stage reached     WNS (ps)    TNS (ps)    hold        overflow
 102  58d05a5      CI                --          --          --          --        --          --
 103  763d4a5      CI, idle          --          --          --          --        --          --
 104  a4d78ca      CI, idle          --          --          --          --        --          --
+105  d92fa6a      sign-off, timing  -43.7       -432.7      +11.7       0         --          9,508
+106  ce95b8d      eco, own checks   +13.2       0           +10.8       0         186 router  9,522
+107  ce95b8d      sign-off, record  +13.2       0           +10.8       0         0           9,522
+108  uncommitted  eco               +42.0       0           +10.7       0         0 router    9,575
+109  uncommitted  sign-off, record  +42.0       0           +9.9        0         0           9,575
+110  uncommitted  trim, own checks  +15.2       0           +10.7       0         0 router    9,575
+111  c7ffea2      sign-off, record  +15.2       0           +9.9        0         0           9,575
+112  c7ffea2      power, ir         --          --          --          0         --          9,575
+113  uncommitted  views read-back   +15.2       0           +9.9        0         0           9,575
+114  uncommitted  sign-off release  +13.2       0           +10.8       0         0           9,522
+115  5ab8920      sign-off (whole)  +13.2       0           +10.8       0         0           9,522
+116  3386eb0      CI                --          --          --          --        --          --
 ===  ===========  ================  ==========  ==========  ==========  ========  ==========  =====
 
 From run 02 on, overflow counts gcell edges over their real capacity at the
@@ -200,9 +212,7 @@ stopped when the abstract's pins were found moved, run 58 the flow with
 signoff`` from a clean checkout of commit 66b98bf, run 61 the sign-off
 command's release run and run 62 the read-back of the views. WNS and hold
 of rows 52 and 58 are the flow's own report on sign-off's extraction, and
-rows 46 to 50 give sign-off's. ``layout.png`` is run 58's
-``build/flow/pictures/final_routes.png`` from ``make pictures``, the same
-layout as runs 59 and 60, scaled to 800 pixels wide with ``convert``.
+rows 46 to 50 give sign-off's. 
 
 Runs 63 to 72 are release 2.1, with a second grade, ``chiusi_ldpc_1125``
 at 1.125 GHz, beside ``chiusi_ldpc`` (records *Timing of the 1.125 GHz
@@ -227,10 +237,7 @@ explains; rows 65, 67, 69 and 70 give sign-off's. The overflow column of
 rows 63 to 72 was counted again from the route logs of the same layouts
 (run 58's and run 66's, rebuilt byte for byte): every gcell edge over its
 adjusted capacity still had free tracks; run 65's layout's log was not
-kept. ``layout-1125.png`` is run 66's
-``build/chiusi_ldpc_1125/flow/pictures/final_routes.png`` from ``make
-GRADE=chiusi_ldpc_1125 pictures``, the same layout as runs 67 and 70,
-scaled to 800 pixels wide with ``convert``.
+kept. 
 
 Runs 73 to 104 are release 2.2, with the compact derivative,
 ``chiusi_ldpc_compact``, beside both L grades (records *Floorplan of the
@@ -283,7 +290,37 @@ min 38 s at commit a4d78ca, whose reach test is stricter). Rows 73, 75, 77, 79,
 OpenROAD's extraction with gates timed as sign-off does; rows 80, 85, 86, 91, 93 to 95, 97 and 99 to 101 give
 sign-off's. The derivative's router left no markers, since it has no notch
 pins.
-``layout-compact.png`` is run 96's ``final_routes.png`` from ``make
-GRADE=chiusi_ldpc_compact pictures`` on its final DEF, scaled to 493 pixels
-wide with ``convert`` so that it has the L pictures' scale, and
-``compact-trial-place.png`` run 73's ``place.png`` in the same way.
+``compact-trial-place.png`` is run 73's ``place.png`` from ``make
+GRADE=chiusi_ldpc_compact pictures``, scaled to 493 pixels wide with
+``convert``.
+
+Runs 105 to 116 are release 2.3, whose constraints derate the SRAMs' timing
+checks as well as their delays (record *SRAM timing checks derated: release
+2.3*). Run 105 rebuilt release 2.2's three layouts in a clean clone of commit
+d92fa6a and timed them with the derated checks: sign-off's timing checks alone
+on the 1.0625 GHz grade's (its row), which failed at ten SRAM mask pins,
+OpenSTA on the flow's extraction of the other two, and sign-off's power check
+on the derivative's. Run 106 built all three designs with the derated checks;
+run 107 signed them off with ``--record`` (the derivative failed on
+``rst_n``'s port buffer and its power goal); run 108 ran the ECO stage again
+with the port-buffer step (the sources of commit 8f2c1be), which left both L
+grades byte for byte; run 109 signed off that derivative, which failed only
+its power and energy goals; run 110 built the three with the threshold trim of
+data cells (the sources of commit c7ffea2; the L grades byte for byte, the
+trim being off there); run 111 signed off the derivative with ``--record``;
+run 112 ran sign-off's power and drop on the derivative's final DEF at the
+drop study's shifts; run 113 built each design's views and read them back; run
+114 is the sign-off command's release runs in the working checkout (at commits
+c7ffea2 to 2c12c44, the 1.0625 GHz grade's third attempt passing after two
+were killed for memory); run 115 ``make signoff`` from a clean checkout of
+commit 5ab8920; run 116 CI beside other runs (16 steps passed in 14 min 51 s).
+Rows 105 to 107 are the 1.0625 GHz grade, rows 108 to 113 the derivative and
+rows 114 and 115 the 1.0625 GHz grade again; the other designs' figures are in
+the record. Rows 106, 108 and 110 give the flow's own figures on OpenROAD's
+extraction, the others sign-off's.
+``layout.png`` and ``layout-1125.png`` are run 106's
+``final_routes.png`` from ``make pictures`` and ``make
+GRADE=chiusi_ldpc_1125 pictures``, and ``layout-compact.png`` run 110's from
+``make GRADE=chiusi_ldpc_compact pictures``, each scaled with ``convert`` to
+800 pixels wide for the L and 493 for the square, so that all three have one
+scale.
