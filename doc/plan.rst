@@ -887,16 +887,17 @@ the clock, the modes and the port prefixes are those of ``chiusi_ldpc``:
 ``scan_``. The 1.0625 GHz grade keeps the name ``chiusi_ldpc`` and its
 limits. In make both are values of ``GRADE``.
 
-Period and port delays. Mode ``func`` runs ``clk`` at 888.889 ps, with
-28 ps of setup and 8 ps of hold uncertainty as before, since the jitter
-does not change with the rate, and the same derates: 5% OCV, and 10% early
-and 40% late on the SRAMs' typical views. Scan shift stays at 10 ns. The
-frame distributor and the RS decoder move to the same clock, and the chip
-divides each cycle between the blocks in the same shares, so the port
+Period and port delays. Mode ``func`` runs ``clk`` at 888.889 ps, with 28 ps
+of setup and 8 ps of hold uncertainty as before, since the jitter does not
+change with the rate, and the same derates: 5% OCV, and on the SRAMs' typical
+views 0.67 early and 1.40 late on their delays and 1.0 early and 2.1 late on
+their timing checks (section Clocks, modes and gating). Scan shift stays at 10
+ns. The frame distributor and the RS decoder move to the same clock, and the
+chip divides each cycle between the blocks in the same shares, so the port
 budgets are the 1.0625 GHz grade's scaled by the clock: 376 ps x 888.889 /
-941.176 = 355.1 ps on the inputs and 470 ps x 888.889 / 941.176 = 443.9 ps
-on the outputs, rounded up to 356 and 444 ps. ``rst_n`` is bounded to one
-period, 888.889 ps.
+941.176 = 355.1 ps on the inputs and 470 ps x 888.889 / 941.176 = 443.9 ps on
+the outputs, rounded up to 356 and 444 ps. ``rst_n`` is bounded to one period,
+888.889 ps.
 
 =====================  ====================  =====================
                        ``chiusi_ldpc``       ``chiusi_ldpc_1125``
@@ -957,10 +958,10 @@ grade's own values stand in ``flow/grade_chiusi_ldpc_1125.tcl``:
 How each is built. ``make GRADE=chiusi_ldpc`` (the default) builds the
 1.0625 GHz grade in ``build/``, and ``make GRADE=chiusi_ldpc_1125`` builds
 the other in ``build/chiusi_ldpc_1125/``, each from synthesis at its own
-period. Until an RTL change rebuilds both, make stops the 1.0625 GHz grade's
-GDS, views and sign-off unless its final DEF and netlist have run 58's
-SHA-256 digests (``make digest-check``), and since release 2.2 the 1.125 GHz
-grade's unless they have run 66's. ``make signoff`` builds and signs off
+period. Until a change of their inputs rebuilds them, make stops each
+grade's GDS, views and sign-off unless its final DEF and netlist have its
+release's SHA-256 digests (``make digest-check``): since release 2.3 run
+106's for both. ``make signoff`` builds and signs off
 the grades (with the compact derivative since 2.2, side by side), and runs
 the project's checks on each.
 An RTL change would have to stay bit-exact and cycle for cycle at the ports,
@@ -975,11 +976,12 @@ clock-gate enable and no register-file read through the shifters fails.
 2.0's ECO stage had downsized no cell there: it started at +8.4 ps on its
 extraction, under the 15 ps sizing margin. Synthesized at 888.889 ps, the
 grade's netlist has 38,861 cells against 39,222 and about the same area,
-and its layout meets setup with no lever beyond those above. The release
-layout (run 66) has +37.6 ps of setup at SS and +10.9 ps of hold at FF on
-sign-off's timing, a register clock spread of 30.6 ps at SS, register-file
-wires of 41.56 um at most, 9.9% of its cells in SLVT (8.2% in 2.0's), and
-draws 48.33 mW and 1,370.1 pJ a position (run 67). Record *Timing of the
+and its layout meets setup with no lever beyond those above. Release
+2.3's layout (run 106), built with the SRAMs' checks derated, has +42.2 ps
+of setup at SS and +9.0 ps of hold at FF on sign-off's timing, a register
+clock spread of 39.6 ps at SS, register-file wires of 37.48 um at most,
+7.7% of its cells in SLVT (5.1% in the 1.0625 GHz grade's), and draws
+48.10 mW and 1,363.5 pJ a position (run 107). Record *Timing of the
 1.125 GHz grade* gives the paths by group before and after, and record
 *Power of the 1.125 GHz grade* the power by group and by unit.
 
