@@ -270,10 +270,18 @@ shift*), three at a time. All are within 2%::
     (4, 40.5)         0.838    1.490    0.842 / 1.470
     (12.5, 0)         0.958    1.447    0.961 / 1.442
 
-Each moved by 0.03 points at most. The other 26 shifts, which read 1.278%
-at most on release 2.2's layout, were not run again: with three sign-off
-processes of about 8.5 GB each beside the release runs, the machine had no
-room for them in the time left.
+Each moved by 0.03 points at most. The other 26 shifts (the rest of the 20
+worst of the bump scan and of the 12.5 um lattice) ran after the release
+runs and beside CI. The first call rebuilt the derivative's layout, since a
+comment in ``flow/settings.tcl`` had changed (commit 2c12c44), and its final
+DEF came out byte for byte run 110's (07342a9d...). They ran in four
+folders of up to three jobs (``derate_rest``,
+``derate_mid``, ``derate_tail`` and ``derate_last``; three shifts ran twice
+and read the same both times). All are within 2%: 1.259% on VDD at
+(12.5, 25) and 1.282% on VSS at (25, 0) at most, against 1.243% and
+1.278% on release 2.2's layout. The current map, (0, 0), reads 0.654% and
+1.204%, as sign-off does (run 111). So all 36 of the study's shifts are
+within 2% on release 2.3's layout too; between them the drop was not run.
 
 Release runs (run 114)
 ----------------------
