@@ -733,21 +733,21 @@ layout (run 68) and was not run again, so the same bump rule holds for it.
 The rows below hold for both grades; each figure names the run and
 layout it comes from.
 
-The compact derivative meets setup with +15.2 ps at SS and hold with
-+28.5 ps at SS and +9.9 ps at FF (run 111), with port skew of 15.8 ps at
-most (limit 47.1 ps, the aim 35 ps), a register clock spread of 26.7 ps at
-SS and register-file wires of 44.30 um at most (run 110). Its power,
-46.37 mW, and energy, 1,391.9 pJ a position, meet the goals of 46.5 mW and
-1,396 pJ by 0.3%. Its spare groups reach every point of its rows within
-13.47 um. Its drop stays within 2% at each of the bump map's 36 shifts that
-were run (section The compact derivative), so no bump rule holds for it. Its abstract is a full rectangle: the notch row above does
-not apply to it (north of the square the distributor's buffers keep their
-rows in the read-back). Its read-back (run 113) ends with two of the other
-rows' misses: the models read ``rst_n`` 286.0 ps more setup slack at SS
-and 162.4 ps at FF than the flat block, and OpenSTA times 16 of the 188
-ports in mode ``shift``; the models' ``in_valid`` hold is within 2.9 ps of
-the flat block's. Its port slacks agree with sign-off's within 0.5 ps at SS
-and 0.0 ps at FF (tolerance 2 ps).
+The compact derivative meets setup with +15.2 ps at SS and hold with +28.5 ps
+at SS and +9.9 ps at FF (run 111), with port skew of 15.8 ps at most (limit
+47.1 ps, the aim 35 ps), a register clock spread of 26.7 ps at SS and
+register-file wires of 44.30 um at most (run 110). Its power, 46.37 mW, and
+energy, 1,391.9 pJ a position, meet the goals of 46.5 mW and 1,396 pJ by 0.3%.
+Its spare groups reach every point of its rows within 13.47 um. Its drop stays
+within 2% at each of the bump map's 36 shifts that were run (section The
+compact derivative), so no bump rule holds for it. Its abstract is a full
+rectangle: the notch row above does not apply to it (north of the square the
+distributor's buffers keep their rows in the read-back). Its read-back (run
+113) ends with two of the other rows' misses: the models read ``rst_n`` 286.0
+ps more setup slack at SS and 162.4 ps at FF than the flat block, and OpenSTA
+times 16 of the 188 ports in mode ``shift``; the models' ``in_valid`` hold is
+within 2.9 ps of the flat block's. Its port slacks agree with sign-off's
+within 0.5 ps at SS and 0.0 ps at FF (tolerance 2 ps).
 
 .. list-table::
    :header-rows: 1
