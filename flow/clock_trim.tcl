@@ -212,29 +212,30 @@ if {$vt_trim_setup_margin > 0} {
     set candidates {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} continue
+        if {[lindex [flavour_of $master] 1] ne "SL"} continue
         if {[$inst isFixed] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} continue
         set outputs [lmap iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             set iterm
         }]
         if {[llength $outputs] != 1 || [[[lindex $outputs 0] getNet] getSigType] eq "CLOCK"} continue
-        if {[[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
+        set new [step_master $master -1]
+        if {$new eq ""} continue
         set pin [get_full_name [sta::db_to_sta_pin [lindex $outputs 0]]]
         set slack [get_property [get_pins $pin] slack_max]
         if {$slack eq "INF" || $slack eq ""} { set slack 1e6 }
-        lappend candidates [list $slack [$inst getName] $stem $pin]
+        lappend candidates [list $slack [$inst getName] $master $new $pin]
     }
     set vt_swaps {}
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-        lassign $candidate slack name stem pin
+        lassign $candidate slack name old new pin
         if {$slack < $vt_trim_setup_margin} break
-        replace_cell [get_cells $name] ${stem}L
+        replace_cell [get_cells $name] $new
         set after [get_property [get_pins $pin] slack_max]
         if {$after ne "INF" && $after ne "" && $after < $vt_trim_setup_margin} {
-            replace_cell [get_cells $name] ${stem}SL
+            replace_cell [get_cells $name] $old
         } else {
-            lappend vt_swaps [list $name ${stem}SL ${stem}L]
+            lappend vt_swaps [list $name $old $new]
         }
     }
     set taken_back 0
